@@ -319,7 +319,8 @@ the entry named by its Tag. The lookup finds one of these outcomes:
      - the completion is dropped and counted (``CPL_DROP_UNALLOC``), and the
        tag keeps its state
    * - poisoned
-     - the entry has an uncorrectable error
+     - the entry has an uncorrectable error (this outcome wins over a
+       domain mismatch)
      - the completion is dropped and counted (``CPL_DROP_POISON``), and the
        tag stays held
 
@@ -329,7 +330,9 @@ A restored completion leaves with
 * Tag = the stored original Tag,
 * Completer ID = bits [31:16] of domain table entry ``cpl_in_dom``.
 
-Every other completion passes unchanged. Completions that are not dropped
+Every other completion passes unchanged. A domain's proxy Requester ID must
+not be used by any requester inside that domain, or that requester's
+completions are taken for proxied ones. Completions that are not dropped
 leave in the order they came in.
 
 A hit ends its request, and frees the tag and the source's count, when the
@@ -342,7 +345,8 @@ with Length 0 read as 1,024 and Byte Count 0 as 4,096. A completion that
 does not end its request leaves the tag held, so later completions of a split
 read also hit.
 
-A single-bit error in an entry is corrected and counted (``ECC_CORRECTED``),
+Each lookup counts at most one error. A single-bit error in an entry is
+corrected and counted (``ECC_CORRECTED``),
 and the completion is handled as a hit. An uncorrectable error is counted
 (``ECC_UNCORRECTABLE``) and makes the tag poisoned: it is never given out
 again until software frees it through ``POISON_FREE``, and every completion
@@ -367,8 +371,8 @@ low
 * in the edge that a domain table access uses (one cycle on both links for a
   write, one cycle on the read copy's link for a read),
 * on ``req_in_ready``, while fewer than two free tags are ready in the pool,
-* on ``cpl_in_ready``, for a cycle in which a deferred entry write is still
-  waiting for its bank,
+* on both ``req_in_ready`` and ``cpl_in_ready``, while a deferred entry
+  write is still waiting for its bank,
 * during a core reset.
 
 With both outputs always ready and the quota rule below kept, each link takes
@@ -554,7 +558,9 @@ written before traffic names that domain.
 mode returns to 0 and ``ECC_INJECT_TAG`` records the tag. The flip is made on
 the stored 64-bit word, check bits included.
 
-A write to ``POISON_FREE`` frees the tag, whatever its state. When bit 31 is
+A write to ``POISON_FREE`` frees the tag, whatever its state, so software
+must name only a poisoned tag. Freeing a tag that is held or waiting in the
+pool lets it be given out twice. When bit 31 is
 set it also returns one count of the named source, to the pool if bit 24 is
 set and otherwise to the reserve. An uncorrectable entry does not tell which
 source it belonged to. Software finds it once traffic has drained: the

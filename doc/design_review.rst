@@ -1,0 +1,238 @@
+Mazama-PXT design review
+========================
+
+The architecture plan was reviewed by reading it against the requirements,
+before any RTL or layout existed. The review worked concrete cases through the
+plan step by step (pin and area counts against the floorplan, timing budgets
+across the boundaries, clock and power plans, and the design's own hazards),
+recomputed its budgets and kept only faults that a case could show. The first
+review found the 13 faults in rows 1 to 13, and the plan was fixed. A second
+reading of the fixed plan found the six cases in rows 14 to 19.
+
+A fault is high when it gives wrong data, loses a header or leaks a tag in
+normal operation, or misses a target. It is medium when it needs a limit case
+or costs area, timing or throughput. The tests and runs named below do not
+exist yet and are all planned. The fixes are described in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 1-byte read (Length 1, first byte enables 0001) returns one CplD with
+       Length 1 and Byte Count 1. The plan freed the tag only when Byte Count
+       equalled the 4-byte payload, so the tag and the source's count never
+       came back. Zero-length and unaligned reads leaked the same way.
+     - high
+     - A CplD ends its request when Byte Count + Lower Address[1:0] <= 4 x
+       Length, with Length 0 read as 1,024 DW and Byte Count 0 as 4,096
+       bytes.
+     - bench run test=completions, with split, partial, zero-length, Length 0
+       and Byte Count 0 completions (planned)
+   * - 2
+     - A 512-byte read returns as eight completions. The first finds a
+       double-bit error and the tag was freed, a new request took it, and
+       completions 2 to 8 were restored to the new owner. The last one freed
+       the new owner's tag.
+     - high
+     - An uncorrectable row stays busy and poisoned, and each completion that
+       names it is dropped and counted. Software frees it with
+       ``POISON_FREE`` and returns the count of the source found after
+       draining.
+     - bench run test=ecc, with a double-bit error on a split read followed
+       by more completions and new allocations (planned)
+   * - 3
+     - ``cpl_out_ready`` stays low for several cycles while a completion
+       arrives in each cycle. The lookup stages could not hold, because the
+       SRAM read data lasts one cycle, so five results reached the restore
+       stage with nowhere to go and their tags already freed.
+     - high
+     - Both paths are fixed-latency pipelines that do not hold. Each ends in
+       an output queue (4 entries for requests, 8 for completions), and the
+       registered input ready is given only against free queue space.
+     - bench run test=stalls, with random and long stalls on both outputs
+       (planned)
+   * - 4
+     - Counting each register through the slice input register, the SRAM, a
+       slice output register and one more top-side register gave 8 or 9
+       cycles for a completion against the limit of 9, with no room for a
+       wire stage.
+     - high
+     - The bank multiplexer and the SEC-DED decode share one stage (about 780
+       of 943 ps, estimate), and the slice output feeds the restore stage
+       directly. A completion takes 7 edges and a request 3.
+     - latency checked on each header in every bench run (planned), and the
+       placed slack of completion edge 5 in the first slice flow run
+       (planned)
+   * - 5
+     - Software changes domain 5's proxy Requester ID. The request copy was
+       written first, and a reset cut the waiting write to the completion
+       copy. Requests were stamped with the new ID and completions compared
+       with the old one, so they passed unrestored and their tags leaked.
+     - high
+     - One pending register writes both copies at the same edge, and both
+       paths take a bubble. A domain's proxy Requester ID may change only when
+       it has no proxied traffic outstanding.
+     - bench run test=regs, with table writes under traffic and read-back of
+       both copies, and bench run test=resets, with a reset in each cycle of
+       a table write (planned)
+   * - 6
+     - In revision B four slices find old rows in one cycle while lookups and
+       traffic fill the result ports and the completion queue. A retire that
+       was not taken was lost with its tag freed, no Completer Abort and the
+       count never returned. Holding it back needed a signal from the top,
+       and revision B may add no port.
+     - high
+     - Revision A's slice carries ``lk_resp_retire``, ``epoch`` and
+       ``rt_credit``, tied off. A slice scans only in idle cycles, holds one
+       retire and sends it on a credit. The top queues one retire per slice
+       and stalls ``cpl_in`` for a cycle when a retire has waited too long.
+     - revision B bench run test=timeout, with many entries timing out under
+       full completion traffic (planned)
+   * - 7
+     - The SRAMs alone draw 99 mW, most of it over the slice row. Scaled from
+       a stock block of the kit (2.7% at 1.6 W/mm2), bumps taken as single
+       points 50 um apart gave about 3.3% at the top before logic power,
+       against a first top share of 2.0%.
+     - high
+     - The 3% limit is divided as 2.5% for the top and 0.5% for a slice. Each
+       bump is modelled as a 16 um pad over the M9 straps, 50 um apart for
+       each rail, and the pitch over the slices tightens to 40 um if the
+       first analysis needs it.
+     - ``ir_drop_pct`` of each rail in the first routed top and slice runs
+       (planned)
+   * - 8
+     - In revision B tag X is retired, a new request takes X, and the late
+       completion matches the new entry and goes to the wrong requester. A
+       core reset does the same, since it frees every tag.
+     - medium
+     - A retired entry keeps its row busy with the retired flag, and a lookup
+       of it returns not allocated (the quarantine is lengthened in row 16).
+       For a core reset the specification states the integration rule that
+       completions of earlier requests must not arrive after it.
+     - revision B bench run test=timeout (planned), and bench run
+       test=resets with a fabric model that keeps the rule (planned)
+   * - 9
+     - With request A in stage 1 and B in stage 0, a ``req_out`` stall held
+       the stages, but the table SRAM sampled B's address and A was stamped
+       with B's proxy Requester ID. Holding ``ce_in`` low does not help,
+       because the SRAM model then drives its output unknown.
+     - medium
+     - No stage holds (row 3), and a table access takes a bubble.
+     - bench run test=stalls, with mixed destination domains and each
+       stamped ID checked (planned)
+   * - 10
+     - A source takes its last capped tag and its eligibility falls a cycle
+       later, but the requests already granted by the arbiters still arrive.
+       With all sources doing this, a source below its reserve found no free
+       ID, and ``req_in`` stalled with posted writes behind a non-posted
+       request.
+     - medium
+     - The arbiter latency is stated (L = 4), and software keeps sum(R) + P +
+       32 x 6 within the table less its poisoned tags. Row 18 changes where
+       eligibility falls.
+     - bench run test=quota, with every source at its reserve and cap and the
+       arbiter latency modelled (planned)
+   * - 11
+     - Source 3 has R = 16 with ten tags charged to its reserve, and software
+       writes R = 4. Releases then refunded the pool for tags it never
+       charged, and the pool was over-committed. An AXI reset alone also
+       returned each limit and home domain to its reset value under traffic.
+     - medium
+     - Each entry records where it was charged, and its release follows that
+       bit. A limit write changes the headroom by the difference. Limits and
+       home domains are on ``clk`` and only the core reset resets them.
+     - bench run test=quota, with limit and pool-size writes under traffic,
+       and bench run test=resets, with an AXI reset alone in mid-traffic
+       (planned)
+   * - 12
+     - With ``clk_axi`` on its own port the tree builder built each clock
+       alone. The ``clk`` tree follows the slice insertion delay of about
+       300 ps and the small ``clk_axi`` tree came out near 100 ps, so each bit
+       read across the two needed about nine hold buffers, some 10,000 in
+       all (estimates).
+     - medium
+     - ``clk`` is the only clock input. ``clk_axi`` is a gated branch of its
+       tree, enabled by ``s_axi_aclken``, with a generated clock on the
+       gate's output. A bench assertion checks that ``s_axi_aclken``
+       alternates.
+     - skew between the ``clk_axi`` branch and the ``clk`` registers and the
+       hold buffer count in the first clock tree run (planned), and the
+       assertion in every bench run (planned)
+   * - 13
+     - Two rows of four 16.72 um SRAMs in a 90 um slice leave two channels of
+       11.56 um. Rows shorter than 14 um beside a macro get no taps, and each
+       bank's hold buffers must sit in those channels.
+     - medium
+     - Each channel is at least 14 um unless a tapcell trial shows shorter
+       rows tapped. The slice grew to about 95 by 140 um and the die to about
+       420 by 200 um.
+     - tap check and channel widths in the first slice floorplan run, and the
+       floorplan check in CI (planned)
+   * - 14
+     - A request from domain 1 proxied into domain 2 holds tag T. A stray
+       completion from domain 3 with domain 3's proxy Requester ID and tag T
+       was restored to the domain 1 requester, and if it ended the request it
+       freed T while domain 2's completion was still due.
+     - high
+     - The entry stores the destination domain and the lookup carries
+       ``lk_dom``. A mismatch returns not allocated, so the completion is
+       dropped and counted and the row stays held.
+     - bench run test=completions, with completions from the wrong domain
+       (planned)
+   * - 15
+     - With three slices full, the fourth slice's 4-deep FIFO could not
+       cover its credit loop and supply an ID in each cycle. When its only
+       head was in the bank of the lookup reaching the SRAMs at the same
+       edge, the write could neither go ahead nor wait, because the request
+       path does not hold.
+     - high
+     - The FIFOs are 8 deep, so one slice can supply an ID in each cycle. A
+       blocked write goes into a two-entry deferral buffer, and both input
+       readies are low while it is not empty, which bounds the buffer at two
+       and empties it within four cycles.
+     - cycle-by-cycle model of the slice and pool pipeline in make model
+       (planned), and bench run test=full (planned)
+   * - 16
+     - In revision B a retired row freed on the scanner's next pass can be
+       taken by a new request a few thousand cycles after the abort. A
+       completion that is late by a little more than the timeout then reaches
+       the new owner.
+     - high
+     - A retired row is freed only when its retire epoch is 8 intervals old,
+       and the interval is chosen so that the fabric delivers no completion
+       later than that.
+     - revision B bench run test=timeout and the message model (planned)
+   * - 17
+     - In revision B a completion arrives after the retired-flag write and
+       cancels the retire. The completion is dropped because the entry is
+       retired and the abort is cancelled, so the requester gets no reply.
+     - medium
+     - A lookup may cancel a retire only before the retired-flag write is
+       sent. After that the completion is dropped and the abort is always
+       sent.
+     - message model and revision B bench run test=timeout (planned)
+   * - 18
+     - Eligibility fell while 6 of headroom were left. With the common pool
+       full, a source with R = 4 was never granted, and each source lost the
+       last 6 of its reserve.
+     - medium
+     - Eligibility falls at zero headroom. Counts may pass the limits for
+       requests already granted, and the 32 x 6 entries that the
+       configuration rule keeps free cover them.
+     - bench run test=quota, with the pool full and ``src_eligible`` checked
+       in each cycle against the model (planned)
+   * - 19
+     - In revision B the source's count was released when the abort was
+       sent. The source then took new tags while its retired rows were still
+       in quarantine, rows in use went past the configuration rule, and
+       ``req_in`` stalled for want of an ID.
+     - medium
+     - The count is released when the row is freed, which the slice reports
+       on the lookup-result port with a status of its own.
+     - revision B bench run test=timeout (planned)

@@ -1,0 +1,1027 @@
+Mazama-PXT specification
+========================
+
+Mazama-PXT is the requester-ID proxy table of one port station in a
+fabric-mode PCIe 6.0 switch. The switch has four port stations of twelve x16
+ports, and each station has one Mazama-PXT beside its header pipeline. The
+block sees every request and completion header of its station, at most one of
+each per cycle.
+
+When a non-posted request crosses from one host domain into another, we take
+a free proxy tag, keep the request's Requester ID, Tag and attributes in the
+table entry that the tag names, and send the request on with the destination
+domain's proxy Requester ID and the proxy tag. The completion comes back with
+the proxy tag. We read the entry, put the original fields back, and free the
+tag on the completion that ends the request. All other headers pass unchanged
+through the same stages, so each stream keeps its order.
+
+The block is built in ASAP7 for 1.06 GHz (0.943 ns) at the slow corner, with
+about 120,000 placed cells and 34 SRAMs. The ports, registers, header fields,
+latency, quota rule, colliding requests and resets are defined in the
+interface document, and this document does not repeat its tables. Here we
+explain how the inside works and where the sizes come from. The trial netlist
+has not been made yet and the RTL is not frozen, so several figures below are
+estimates and are marked as such.
+
+Units
+-----
+
+Two designs are hardened. The slice ``pxt_slice`` is placed four times as
+identical copies in R0, and the top ``mazama_pxt`` holds the slices and its
+own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - contents
+   * - ``pxt_req_path``
+     - top
+     - classification, ID take, entry build, Requester ID and Tag stamp
+   * - ``pxt_cpl_path``
+     - top
+     - tag decode, lookup, restore, Completer ID stamp, drops
+   * - ``pxt_hdr_queue``
+     - top
+     - output queue at the end of each path
+   * - ``pxt_id_pool``
+     - top
+     - free-ID FIFO of each slice, choice of ID, write deferral
+   * - ``pxt_quota``
+     - top
+     - headroom of the 32 sources and of the common pool, eligibility flops
+   * - ``pxt_domain_table`` (two)
+     - top
+     - one 256x32 SRAM each, one copy for each path
+   * - ``pxt_regs``, ``pxt_axi_slave``
+     - top
+     - AXI4-Lite slave on ``clk_axi``, register file and counters on ``clk``
+   * - ``pxt_clkrst``
+     - top
+     - ``clk_axi`` gate, reset synchronizers, reset pipelines to the slices
+   * - ``pxt_slice`` (four)
+     - slice
+     - eight 256x64 SRAM banks, busy bitmap, free-ID search, SEC-DED
+
+SRAMs, clock gates and synchronizers sit behind wrappers:
+``pxt_sram_256x64`` (``fakeram_256x64``), ``pxt_sram_256x32``
+(``fakeram7_256x32``), ``pxt_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
+``pxt_sync`` (two flops). Sizes and field positions are in ``pxt_pkg``.
+``BANKS`` is 8 and may be set anywhere from 6 to 10 once the trial netlist
+gives the slice area. Capacity follows it and throughput does not change. The
+rest of this document assumes 8 banks, which gives 2,048 entries per slice and
+8,192 in all.
+
+Floorplan
+---------
+
+The top is a rectangle of about 420 by 200 um with its long side north. The
+four slices, about 95 by 140 um each, stand in one row along the south edge
+with 10 um channels between them (the limit is 12 um). A strip about 50 um
+high above the slices holds the top's own logic in the order of the pins
+above it. The request path lies in the west half under the request pins, the
+ID pool and the quota lie in the middle under the eligibility pins, and the
+completion path lies in the east half under the completion pins. Each
+domain-table SRAM sits beside the Requester ID and Tag columns of its path,
+with its pins facing that logic. The AXI slave, the register file and the
+reset logic are at the west end. Each slice reaches the strip across its own
+north edge, so no slice route passes over another slice. All these sizes are
+estimates, derived under `Sizes and margins`_, and the outlines are set at
+RTL freeze.
+
+The four header buses and the eligibility vector have their pins on the north
+edge, about 570 signals in all. From west to east come the request group, the
+eligibility vector and the completion group. Within a group each input bit
+sits beside its output bit (``req_in_hdr[i]`` beside ``req_out_hdr[i]``),
+because the header pipeline next to us is bit-sliced, and the sideband and
+handshake pins follow. North pins use M5, with M7 where more room is needed.
+The AXI, clock, reset and scan pins are on the west edge in M4 and M6, with
+the AXI pins and ``clk`` nearest the strip.
+
+In a slice the eight SRAMs stand in two rows of four along the south edge,
+flush with the slice edges, with banks 0 to 3 in the lower row and 4 to 7 in
+the upper row. A ``fakeram_256x64`` has all its pins on its west edge in M4.
+Each row is ordered MY, R0, MY, R0, which turns the pins of the first two
+macros toward a vertical channel between them, and those of the last two
+toward a second channel between those. The channels hold each bank's address,
+data and hold buffers. The busy bitmap, the free-ID search, the ID supply and
+the SEC-DED logic fill the band above the macros, under the slice pins, which
+are all on the north edge in M5.
+
+Slices route on M1 to M6 and the top on M1 to M7, so the top crosses a slice
+only on M7. M8 and M9 carry power. A slice grid has M1 and M2 rails with M5
+and M6 straps, and it reaches each SRAM's M4 supply pins from M5. The top grid
+adds M8 and M9 straps, which meet the slices' M6 straps.
+
+Clocks and modes
+----------------
+
+``clk`` is the only clock input. The AXI4-Lite slave runs on ``clk_axi``, a
+branch of the ``clk`` tree behind one ``pxt_clock_gate`` in ``pxt_clkrst``.
+The gate's enable is ``s_axi_aclken`` and its SE pin is ``scan_en``. The
+chip's clock controller drives ``s_axi_aclken`` high in the ``clk`` cycle
+before each rising edge of ``clk_axi``, in the way ACLKEN is used in the AMBA
+AXI and ACE Protocol Specification, so ``clk_axi`` rises on every other
+``clk`` edge. The constraints define ``clk_axi`` as a generated clock on the
+gate's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - port ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``clk_axi``
+     - output of the ``clk_axi`` gate
+     - 1.886 ns
+     - same as ``clk``, because SE holds the gate open
+
+We keep a single tree on purpose. With ``clk_axi`` on a port of its own, the
+tree builder would build the two clocks apart, and the small AXI tree would
+arrive far earlier than the ``clk`` tree with its slice insertion delay. Each
+path between the two would then need hold buffers. As a gated branch,
+``clk_axi`` is balanced with the rest, and the paths between the clocks are
+ordinary single-cycle paths with no synchronizer. The slave's request
+registers change only at ``clk_axi`` edges, so ``clk`` flops can sample them
+at any edge, and the slave sees the done flag of the ``clk`` side at its next
+edge. ``clk_axi`` exists only while ``s_axi_aclken`` alternates, and a bench
+assertion checks that it does.
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% on-chip variation on cells and nets and a further
+10% on the SRAMs, whose models have only a typical view. Setup uncertainty is
+28 ps and hold uncertainty 8 ps. The port budgets below come from the header
+pipeline, which abuts the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - clock
+   * - ``req_*`` and ``cpl_*`` inputs
+     - 330 ps
+     - ``clk``
+   * - ``req_*`` and ``cpl_*`` outputs
+     - 380 ps
+     - ``clk``
+   * - ``src_eligible``
+     - 420 ps
+     - ``clk``
+   * - ``s_axi_*``
+     - 50% of the period
+     - ``clk_axi``
+   * - ``scan_*``
+     - 50% of the period
+     - ``clk``
+
+Every group of eight or more flops that share an enable is clocked through a
+``pxt_clock_gate``, for example each output-queue entry, the header register
+of each pipeline stage, each bitmap word and each register group. The SE pin
+of each gate is driven by ``scan_en``, so all gated clocks run while shifting.
+
+Scan
+~~~~
+
+The modes are ``func``, with ``scan_en`` at 0, and ``shift``, with ``scan_en``
+at 1 and ``clk`` at 10 ns. Every flop is a scan flop. The flow swaps in the
+kit's scan flops (SDFHx*) and stitches eight chains by placement in our own
+stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - 0 to 3
+     - slice 0 to slice 3, through each slice's ``scan_in`` and ``scan_out``
+   * - 4 to 7
+     - the top's own flops, divided by placement
+
+Chain lengths will be known from the trial netlist. No chain ends on the first
+flop of a synchronizer, because that flop may be metastable when it is
+captured. All resets are synchronous, since the kit's scan flops have no
+asynchronous reset. A synchronous reset sits in the D logic, which the scan
+path bypasses, so shifting needs no reset control.
+
+Formats
+-------
+
+The proxy tag fills the 14-bit Tag field of the flit-mode header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag bits
+     - field
+   * - 13:12
+     - slice
+   * - 11:8
+     - bank
+   * - 7:0
+     - row
+
+The low 12 bits are the slice-local ID (``free_id``, ``wr_id``, ``lk_id``).
+With eight banks, bit 11 is always 0, and a tag whose bank field is 8 or more
+names no entry.
+
+An entry is 57 bits. All of them are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - original Requester ID
+   * - 29:16
+     - original Tag
+   * - 32:30
+     - Attr
+   * - 35:33
+     - TC
+   * - 40:36
+     - source index
+   * - 41
+     - pool bit (1 when the tag was charged to the common pool)
+   * - 49:42
+     - destination domain
+   * - 51:50
+     - request kind, as listed in the interface document
+   * - 55:52
+     - epoch (0 in revision A)
+   * - 56
+     - retired (0 in revision A)
+
+Each 64-bit SRAM word holds an entry in bits 56:0 and its check bits in bits
+63:57, as described under `SEC-DED and poisoned tags`_.
+
+A domain-table entry holds the domain's proxy Requester ID in bits 15:0, which
+is stamped on requests sent into the domain, and its proxy Completer ID in
+bits 31:16, which is stamped on completions that come back from it.
+
+Request path
+------------
+
+A request is proxied when its Type is one of the non-posted types in the
+interface document and its destination domain differs from the home domain of
+its source (``SRC_HOME``). No stage of the path holds. In the table an edge
+is counted from the input register, so edge 0 is the edge at which the header
+transfers in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top
+     - slice
+   * - 0
+     - ``req_in`` register loaded (header, source, domain). It drives the
+       address of the request copy of the domain table.
+     -
+   * - 1
+     - Classification, a free ID taken from the pool, the allocation counted
+       in ``pxt_quota``, the entry built and loaded into the write register
+       of the chosen slice. The table SRAM samples its address.
+     -
+   * - 2
+     - Requester ID replaced by bits 15:0 of the domain entry, Tag replaced
+       by the proxy tag, header loaded into the output queue.
+     - Write loaded into the slice input register.
+   * - 3
+     - Header can transfer out (``req_out_valid`` comes from the queue head
+       flop).
+     - SEC-DED encode, SRAM written.
+
+The table data is valid from edge 1 until the SRAM samples again at edge 2.
+This is why the stamp is made in the cycle that ends at edge 2, and why no
+stage may hold. The entry is built from the request header (Requester ID,
+Tag, Attr, TC), the sideband (source, destination domain), the charge that
+``pxt_quota`` decides in the same cycle and the request kind from the Type.
+Requests that are not proxied pass through the same registers unchanged.
+
+Completion path
+---------------
+
+A completion is proxied when it is a Cpl or CplD and its Requester ID equals
+the proxy Requester ID of the domain it came from, so no header flag is
+needed. Note that a domain's proxy Requester ID must therefore not be used by
+any requester inside that domain, or that requester's completions would be
+taken for proxied ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top
+     - slice
+   * - 0
+     - ``cpl_in`` register loaded (header, domain). It drives the address of
+       the completion copy of the domain table.
+     -
+   * - 1
+     - Tag decoded into slice, bank and row. The table SRAM samples its
+       address.
+     -
+   * - 2
+     - Requester ID compared with bits 15:0 of the domain entry, and the
+       end-of-request flag computed. The lookup register of the slice named
+       by tag bits 13:12 is loaded (``lk_valid``, ``lk_id``, ``lk_dom``,
+       ``lk_release``). Bits 31:16 of the domain entry are kept in the stage
+       register for the restore.
+     -
+   * - 3
+     -
+     - Slice input register loaded.
+   * - 4
+     -
+     - Entry SRAM samples the address.
+   * - 5
+     -
+     - Bank multiplexer, SEC-DED decode and status loaded into ``lk_resp_*``.
+   * - 6
+     - Restore or drop, header loaded into the output queue, release counted
+       in ``pxt_quota`` with the entry's source and pool bit.
+     -
+   * - 7
+     - Header can transfer out.
+     -
+
+A completion that is not proxied sends no lookup. A tag whose bank field is
+``BANKS`` or more sends no lookup either, and is marked not allocated at edge
+2, so it is dropped at edge 6 like any other not-allocated completion. All
+headers take the same stages, so the latency is fixed and the order is kept.
+
+At edge 6 the top reads the result of the slice that the tag names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - slice condition
+     - completion
+     - counters
+   * - 0 hit
+     - row busy and written, word correct, entry domain equals ``lk_dom``
+     - restored
+     - ``CPL_RESTORED``
+   * - 1 corrected
+     - as for a hit, after a single-bit correction
+     - restored
+     - ``CPL_RESTORED``, ``ECC_CORRECTED``
+   * - 2 not allocated
+     - row not busy, or pushed to the pool and not yet written, or entry
+       domain differs from ``lk_dom``
+     - dropped
+     - ``CPL_DROP_UNALLOC``
+   * - 3 uncorrectable
+     - row busy and written, word uncorrectable
+     - dropped
+     - ``CPL_DROP_POISON``, ``ECC_UNCORRECTABLE``
+
+An uncorrectable word takes precedence over the domain check, because its
+domain field cannot be trusted. The counters move once for each lookup. A
+corrected word is not written back, so each later completion of a split read
+is corrected and counted again. A lookup with ``lk_release`` frees the row
+only with status 0 or 1, and each completion that frees a row adds one to
+``CPL_RELEASED``. With status 2 a busy row stays busy, and with status 3 the
+row stays busy and poisoned.
+
+End of a request
+~~~~~~~~~~~~~~~~
+
+The completion that ends its request carries ``lk_release`` and frees the tag.
+The interface document gives the rule. A Cpl, or a status other than
+Successful Completion, always ends the request, and a CplD ends it when Byte
+Count plus Lower Address bits 1:0 is at most four times Length. Length 0 is
+read as 1,024 DW and Byte Count 0 as 4,096 bytes. The rule holds because Byte
+Count is what remains of the request from the completion's first byte, and
+Lower Address bits 1:0 are that byte's offset in the first DW of the payload.
+Both together fit in the payload only when nothing is left for a later
+completion. Comparing Byte Count alone with the payload fails whenever the
+first or last DW is partial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - completion
+     - Length
+     - Byte Count
+     - LA[1:0]
+     - test
+     - ends
+   * - 1-byte read, byte 0 of a DW
+     - single CplD
+     - 1
+     - 1
+     - 0
+     - 1 <= 4
+     - yes
+   * - 1-byte read, byte 3 of a DW
+     - single CplD
+     - 1
+     - 1
+     - 3
+     - 4 <= 4
+     - yes
+   * - zero-length read (byte enables 0000)
+     - single CplD
+     - 1
+     - 1
+     - 0
+     - 1 <= 4
+     - yes
+   * - 8-byte read at byte offset 2
+     - single CplD
+     - 3
+     - 8
+     - 2
+     - 10 <= 12
+     - yes
+   * - 512-byte read, eight 64-byte completions
+     - first
+     - 16
+     - 512
+     - 0
+     - 512 > 64
+     - no
+   * -
+     - second to seventh
+     - 16
+     - 448 to 128
+     - 0
+     - > 64
+     - no
+   * -
+     - eighth
+     - 16
+     - 64
+     - 0
+     - 64 <= 64
+     - yes
+   * - 4,096-byte read in one completion
+     - single CplD
+     - 0 (1,024)
+     - 0 (4,096)
+     - 0
+     - 4,096 <= 4,096
+     - yes
+   * - 4,096-byte read in two completions
+     - first
+     - 512
+     - 0 (4,096)
+     - 0
+     - 4,096 > 2,048
+     - no
+   * -
+     - second
+     - 512
+     - 2,048
+     - 0
+     - 2,048 <= 2,048
+     - yes
+   * - I/O or configuration write
+     - Cpl
+     - 0
+     - 4
+     - 0
+     - Cpl
+     - yes
+
+Reading Length 0 as zero would leave the 4,096-byte read held forever, and
+reading Byte Count 0 as zero would free the tag at the first of its two
+completions while the second is still due.
+
+Allocation
+----------
+
+Each SRAM has a single port, and the block makes at most one allocation and
+one lookup per cycle. An entry write and a lookup pass through the same number
+of registers from the top to the SRAM (a top-side register, the slice input
+register, then the SRAM), so a write loaded into its register at edge n meets
+the lookup loaded at edge n. The ID pool uses this to keep a write and a
+lookup out of one bank at one edge.
+
+Slice side
+~~~~~~~~~~
+
+A slice keeps a busy bit for each of its 2,048 rows in flops. A search that
+rotates over the banks picks a free row, sets its busy bit and pushes the ID
+to the top with ``free_valid`` and ``free_id``. The slice holds 8 credits
+after reset, spends one on each push and gets one back with each
+``free_credit`` pulse. The search must push one ID per cycle while it has
+credits and two or more banks have free rows, and consecutive pushes then come
+from different banks. A pipelined search must not push a row twice. The
+busy bit is cleared by a lookup with ``lk_release`` that hits, or by
+``lk_force``.
+
+Between the push and the arrival of its write, a row is busy but its SRAM word
+still holds an old entry. The slice therefore keeps these IDs in a small table
+and answers a lookup of one of them with status 2. The table needs about 12
+places: 8 for the IDs that the pool can hold, one for the top's write
+register, two for the deferral buffer and one for the slice input register.
+
+Pool and conflicts
+~~~~~~~~~~~~~~~~~~
+
+``pxt_id_pool`` keeps one FIFO of free IDs for each slice, 8 deep
+(``FREE_FIFO_DEPTH``). The slices fill them on credit and cannot overflow
+them, and each ID taken sends one credit back to its slice. For each
+allocation the pool takes a FIFO head, rotating among the slices, whose
+(slice, bank) differs from the lookup that is loaded at the same edge as the
+write, and whose slice is not taking a deferred write at that edge. The lookup
+is known one cycle ahead from the tag in completion stage 1. The pool treats
+each Cpl and CplD in that stage as a lookup, because whether it is proxied is
+known only at edge 2. A forced lookup from ``POISON_FREE`` is treated the same
+way.
+
+Heads of different slices cannot all conflict with one lookup, so all heads
+are blocked only when a single FIFO holds IDs, which happens when the other
+slices are full, or while a deferred write is leaving. If all heads are
+blocked, the allocation still takes the head of that FIFO, and its write goes
+into a deferral buffer of two entries. Writes leave the buffer oldest first at
+the first edge at which their bank is not being looked up.
+
+While the buffer holds a write, ``cpl_in_ready`` and ``req_in_ready`` are
+both low. They fall at the edge at which the write is deferred, so at most
+two more lookups (from completions already taken in) and one more allocation
+(from the request already in stage 0) can follow. The buffer therefore holds
+at most two writes, and it is empty again within four cycles. Both readies
+are needed. With only ``cpl_in_ready`` held, one slice with free rows left in
+a single bank, three completions in a row to that bank and three proxied
+requests in a row defer three writes. A completion for a deferred ID cannot
+overtake its write, because ``cpl_in_ready`` is low until the write has left.
+
+``req_in_ready`` is also low while fewer than two IDs are ready in all the
+FIFOs together. Because the ready is registered, one ID is needed for the
+request in stage 0 and one for a request that may transfer at the next edge.
+A FIFO of 8 lets one slice supply an ID in each cycle, which matters when
+the other three slices are full. The depth is derived under `Sizes and
+margins`_.
+
+Quota and eligibility
+---------------------
+
+Each source has a reserve R, a cap C on its share of the common pool, and the
+pool has a size P. The rules for charging, releasing and eligibility are in
+the interface document. Inside ``pxt_quota`` we keep headroom instead of
+counts, so that the next eligibility is a sign test of values that move by
+one. For each source the reserve headroom is R minus ``res_used`` and the cap
+headroom is C minus ``pool_used``, and the pool has a total headroom of P
+minus ``pool_total``. All three are signed and may go negative. The
+eligibility flop of a source is loaded from the registered headrooms:
+
+``eligible = reserve_headroom > 0 or (cap_headroom > 0 and pool_headroom > 0)``
+
+An allocation is counted at request edge 1, charged to the reserve while its
+headroom is positive and otherwise to the pool, and the charge goes into the
+entry's pool bit. A release is counted at completion edge 6 by that pool bit.
+Both can happen for one source in one cycle, and the eligibility flop shows
+both one edge later. Limits, the pool size and the home domains are
+registers in ``pxt_regs`` on ``clk``, and only the core reset resets them. A
+limit write changes the headroom by the difference between the new and the
+old limit. For example, if source 3 has R = 16 with 10 tags charged to its
+reserve and software writes R = 4, the reserve headroom goes from 6 to -6.
+New requests of source 3 are then charged to the pool, and each release of
+one of the 10 reserve tags raises the headroom by one.
+
+The ingress arbiters take L = 4 cycles from ``src_eligible`` to the request at
+``req_in``, and eligibility falls two edges after the transfer that used the
+last headroom. A source can therefore still send L + 2 = 6 requests after its
+eligibility has fallen. These are proxied and counted beyond the limits. The
+table must have room for them, which gives the configuration rule of the
+interface document:
+
+``sum(R) + P + 32 * 6 <= 8,192 - (poisoned tags)``
+
+With the reset values this is 4,096 + 3,840 + 192 = 8,128, which leaves room
+for 64 poisoned tags. Within the rule ``req_in_ready`` never falls for want of
+an ID. This matters because posted requests must be able to pass a stalled
+non-posted request in the header pipeline.
+
+Eligibility falls at zero headroom and not earlier. If it fell while 6 were
+still left, a source with R = 4 could never use its reserve once the common
+pool was full, and all sources would lose the last 6 of their reserves.
+Falling at zero lets each source use all of its reserve. The 6 late requests
+drive its headroom negative, and the 32 x 6 entries that the rule keeps free
+cover them.
+
+Domain table
+------------
+
+Each path reads the domain table at its own address in each cycle, so we
+keep two copies, each a ``fakeram7_256x32`` behind ``pxt_sram_256x32``. The
+request copy sits by the request path and the completion copy by the
+completion path. The table lies in SRAM and is not reset.
+
+An AXI write to either window is held in one pending register on ``clk`` and
+written into both copies at the same edge. It takes the address slot of both
+paths for one cycle, so both input readies are low for the cycle whose slot it
+uses. The copies cannot differ, even when a reset cuts a write, because there
+is only one pending write. An AXI read takes one bubble on the path of the
+copy it reads (``DOMAIN_REQ`` or ``DOMAIN_CPL``). A table access takes a
+bubble instead of holding a stage, because the SRAM's read data lasts only
+until its next read, and the model drives it unknown after a cycle with
+``ce_in`` low.
+
+A domain's proxy Requester ID may change only when it has no proxied traffic
+outstanding, because completions still owed would no longer match and would
+pass unrestored.
+
+SEC-DED and poisoned tags
+-------------------------
+
+Each 64-bit word is a (64,57) extended Hamming code. The 63 bits below the
+top bit are Hamming positions 1 to 63. The check bits are at the positions
+that are powers of two, and the entry bits fill the other positions in
+ascending order. The word stores the entry first, so Hamming position p is not
+word bit p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word bits
+     - contents
+   * - 56:0
+     - entry bits 0 to 56, at Hamming positions 3, 5 to 7, 9 to 15, 17 to 31
+       and 33 to 63
+   * - 62:57
+     - check bit k in word bit 57 + k, the XOR of the entry bits whose
+       Hamming position has bit k set
+   * - 63
+     - overall parity, so that the XOR of all 64 bits is 0
+
+The decoder recomputes the six check bits. Their XOR with the stored ones is
+the syndrome, which is the Hamming position of a single flipped bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - parity of all 64 bits
+     - meaning
+     - status
+   * - 0
+     - 0
+     - no error
+     - 0
+   * - 0
+     - 1
+     - bit 63 flipped
+     - 1
+   * - not 0
+     - 1
+     - one bit flipped at that position, corrected when it is an entry bit
+     - 1
+   * - not 0
+     - 0
+     - two bits flipped
+     - 3
+
+``ECC_INJECT`` flips one bit, or two adjacent bits, of the stored word after
+encoding, so the bench can reach every row of this table.
+
+An uncorrectable row stays busy and is not rewritten, so each later lookup
+finds the same error and the completion is dropped as poisoned. This matters
+for split reads. If the row were freed on the first error, a new request
+could take the tag while the rest of the split read is still due, and those
+completions would be restored to the new owner. The requester of a poisoned
+tag gets no completion from us and relies on its own completion timeout.
+
+Software frees a poisoned tag through ``POISON_FREE``. The source of the lost
+entry is unknown, so its count stays charged until software returns it. Once
+traffic has drained, all ``SRC_USED`` registers should read zero, and the
+source that still shows a count owns the poisoned tag. The field that shows
+the count gives the pool bit. For example, if source 7 still reads
+``pool_used`` 1, software writes ``POISON_FREE`` with the tag in bits 13:0, 7
+in bits 20:16, bit 24 set and bit 31 set. With several poisoned tags it does
+not matter which tag goes with which source, because the count is returned by
+source and pool bit. If traffic cannot be drained, software writes bit 31
+clear and the count stays charged until the next core reset.
+
+``POISON_FREE`` frees the tag whatever its state, so it must only name a
+poisoned tag. Freeing a tag that is held, or one that waits in the pool,
+would let it be given out twice. For an injected error the tag is in
+``ECC_INJECT_TAG``. For a real error no register names the tag yet, which is
+an open point of the interface.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` resets the AXI slave.
+Both are asynchronous inputs. ``rst_n`` passes through a ``pxt_sync`` on
+``clk`` and ``axi_rst_n`` through one on ``clk_axi``. The synchronized core
+reset drives the top's flops, and a two-flop pipeline for each slice carries
+it to the slice's ``rst_n``. A core reset clears the bitmaps, the pool, the
+pipelines, the queues, the headroom, the counters and the registers. It keeps
+the SRAM contents. The AXI slave holds its ready outputs low while either
+reset is asserted, and the header ports hold their readies low during a core
+reset, so no port accepts a transfer while the logic behind it is in reset.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` must stay low for at least 8 edges. The table follows a reset of
+exactly that length, where edge 1 is the first edge that samples ``rst_n``
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top
+     - slices
+   * - 1 to 2
+     - synchronizer output falls after edge 2
+     - running
+   * - 3 to 4
+     - in reset (readies low, ``src_eligible`` zero, headers in flight
+       discarded)
+     - running, reset pipeline falls after edge 4
+   * - 5 to 10
+     - in reset
+     - in reset
+   * - 11 to 12
+     - running
+     - in reset
+   * - 13
+     - running
+     - running
+
+The 8 edges are enough for these reasons.
+
+* The synchronizer and the slice pipeline delay the reset by two edges each
+  but do not shorten it, so the top is in reset for 8 edges and each slice
+  for 8.
+* Whatever a slice sends at edges 3 and 4, while it still runs, is caught by
+  top-side registers that are in reset.
+* The top runs from edge 11 and the slices from edge 13. In between the top
+  sends them nothing. Its pool is empty, so there is no write and no credit,
+  and the earliest completion transfers at edge 12 and reaches a slice input
+  register at edge 15.
+* The AXI slave samples the core reset at four of its edges whatever the
+  phase of ``s_axi_aclken``. It needs two of them, one to end a transaction in
+  progress with SLVERR and one for the exchange with the register file to
+  settle.
+
+The tightest of these needs asks for 4 edges, so the 8 edges of the interface
+document give a factor of two.
+
+Completions for requests taken before a core reset must never reach
+``cpl_in`` after it, because the reset frees their tags. This is a rule for
+the integration, since the block cannot tell such a completion from a new
+one.
+
+AXI reset
+~~~~~~~~~
+
+``axi_rst_n`` must stay low for at least 4 rising edges of ``clk_axi``, which
+is 8 edges of ``clk`` as long as ``s_axi_aclken`` alternates. It resets only
+the slave. The register file, the limits and the header traffic run on. The
+slave is in reset for 4 of its edges, starting two edges after the first one
+that samples ``axi_rst_n`` low. A write whose address and data transferred
+before then is seen by the ``clk`` side at its next edge and applied. Its done
+flag reaches the slave within one ``clk_axi`` period and is discarded, so it
+cannot answer the next transaction. This needs two edges in reset, and the
+4-edge minimum gives a factor of two.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset runs as above. The slave's readies stay low until both have ended,
+and the header readies until the core reset has ended. The two may end in
+either order, and the first access after them is taken at the first edge at
+which its ready is high.
+
+Revision B
+----------
+
+Revision B adds a completion timeout. It is applied as a patch in ``eco/`` to
+a copy of revision A and is not built yet. It keeps revision A's outlines,
+pins, macro placement and power grid at both levels, and the slice
+utilization rises to about 54%. It needs no new port, because revision A's
+slice already carries ``lk_resp_retire`` (driven 0), ``epoch`` and
+``rt_credit`` (not read).
+
+A 4-bit epoch counter at the top advances once per interval, which is set in
+``TIMEOUT_INTERVAL``. Each entry records the epoch of its allocation. A slice
+scans its rows in cycles in which the bank is otherwise idle, and it retires
+an entry two intervals old. That is between one and two intervals after the
+request, plus the time until the scanner reaches the row. To retire, it
+rewrites the word with the retired flag set and the current epoch, and keeps
+the row busy. A lookup of a retired entry returns status 2, so a late
+completion is dropped.
+
+The slice holds one retire at a time and sends it on the lookup-result port,
+with ``lk_resp_retire`` set, when it holds an ``rt_credit`` and the port is
+free. The top queues one retire per slice. It sends a Completer Abort to the
+original requester through the completion output queue (Cpl, status CA, Byte
+Count 4, Lower Address 0, Requester ID, Tag, TC and Attr from the entry). The
+abort uses a cycle in which no completion was taken in, which keeps the queue
+depth unchanged. When a retire has waited too long for such a cycle,
+``cpl_in`` is stalled for one cycle to make one.
+
+Three rules keep this safe.
+
+* Quarantine. A retired row is freed only when its retire epoch is 8 intervals
+  old. Freeing it on the scanner's next pass, which can come a few thousand
+  cycles later, would let a completion that is late by little more than the
+  timeout reach the tag's next owner. A completion later than 8 intervals
+  after the retire can still do so. The interval must therefore be at least
+  one eighth of the longest completion delay that the fabric allows.
+* Retire and lookup. A lookup may cancel a pending retire only before the
+  retired-flag write has been sent to the SRAM. After that the completion is
+  dropped and the abort is always sent. Cancelling later would drop both the
+  completion and the abort, and the requester would get no reply.
+* Release on free. The source's count is released when the row is freed, not
+  when the abort is sent. The slice reports the free on the lookup-result
+  port with a status of its own. Releasing at the abort would let a source
+  take new tags while its retired rows still fill the table, and the
+  configuration rule would no longer hold.
+
+Epoch ages are taken modulo 16, so the scanner must visit each row at least
+once per interval to see every age before it wraps. The smallest interval is
+set with revision B from the scanner's pass time. What the scanner does with a
+poisoned row is also to be fixed with revision B.
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+A ``fakeram_256x64`` is 16.72 by 42 um, or 702 um2. Two rows of four macros
+with two pin channels of at least 14 um give a width of 4 x 16.72 + 2 x 14 =
+94.9 um, so the slice is about 95 um wide. The channels must be 14 um at
+least, because rows shorter than that beside a macro get no tap cells unless a
+tapcell trial shows otherwise, and the bank buffers in the channels need taps.
+The two rows take the lower 84 um.
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area left by the macros. At 50% that area is twice the cell area, so
+the height is
+
+``height = (8 x 702 um2 + 2 x cell area) / 95 um``
+
+The first estimate of 140 um gives 13,300 um2, of which 7,682 um2 is left by
+the macros. This holds 3,841 um2 of cells, or 0.145 um2 a cell for the
+expected 26,500 cells. The height is to be set from the trial netlist, and
+``BANKS`` is then chosen to bring the slice nearest 26,500 placed cells.
+Revision B's 8% more logic gives about 54% in the same outline.
+
+Top outline
+~~~~~~~~~~~
+
+Four slices of 95 um with three channels of 10 um make 410 um, and 420 um
+leaves a margin at both ends. The height is 140 um of slices, 50 um of strip
+and 10 um of margin for the slices to grow from the trial netlist, or 200 um.
+This gives a ratio of 2.1. The strip must hold the two table SRAMs, which are
+8.36 by 42 um, beside the paths' columns, with the logic lined up under the
+pins above it. All figures here are estimates until the trial netlist.
+
+Timing of the lookup stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Completion edge 5 is the critical stage, from the SRAM clock to the slice
+output register. The estimate below is at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - SRAM clock to output, 218 ps typical with 10% derate
+     - 240
+   * - wire from the lower SRAM row to the decoder
+     - 50
+   * - 8-to-1 bank multiplexer
+     - 70
+   * - SEC-DED syndrome, correction and status
+     - 340
+   * - setup
+     - 30
+   * - setup uncertainty
+     - 28
+   * - 5% on-chip variation on the 460 ps of cells and wire
+     - 23
+   * - total
+     - about 780
+   * - period
+     - 943
+
+This leaves about 160 ps, and placed timing of this stage will be recorded
+with the trial netlist. The free-ID search and the eligibility update are the
+other stages expected to be close. They are split in the RTL if placed timing
+shows they must be.
+
+Slice port budget
+~~~~~~~~~~~~~~~~~
+
+Each slice port is registered inside the slice, with no logic between the pin
+and its flop, and on the top side. The longest crossing runs from the far
+slice to the far path across the strip, about 350 um, and costs about 150 ps
+at the slow corner with buffers. We give the top side 55% of the period (519
+ps) and the slice side 45% (424 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top side of a slice port
+     - ps
+   * - flop clock to output
+     - 45
+   * - strip crossing of 350 um
+     - 150
+   * - setup
+     - 30
+   * - setup uncertainty
+     - 28
+   * - on-chip variation
+     - 10
+   * - total
+     - about 263
+   * - budget
+     - 519
+
+The rest covers differences in clock arrival between the top and the slices
+and routing detours. The slice side holds only a pin-to-flop or flop-to-pin
+path, well within 424 ps. These figures are estimates until the first placed
+top.
+
+Output queues
+~~~~~~~~~~~~~
+
+The input ready is registered, so at the edge that loads it, the queue must
+have room for the headers in the stages ahead of it, for one header that may
+transfer in at the next edge, and for the head, which cannot yet count as
+gone. With the output always ready the queue holds one header in steady
+state, so a queue of that size keeps the input ready in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stage registers ahead of the queue
+     - depth
+   * - request
+     - 2 (edges 0 and 1)
+     - 4
+   * - completion
+     - 6 (edges 0 to 5)
+     - 8
+
+When the output stalls, the queue fills to its depth and the input ready
+falls, and nothing already taken in is lost.
+
+ID FIFO depth
+~~~~~~~~~~~~~
+
+An ID taken at edge n sends a credit that reaches the slice input register at
+edge n + 2. A slice that already has a row found pushes at edge n + 3, the
+top registers the ID at edge n + 4 and puts it in the FIFO at edge n + 5, so
+it can be taken at edge n + 6. One slice can supply an ID in each cycle when
+its FIFO covers this loop of about 6 edges. The depth of 8 leaves two edges
+for the slice's search pipeline. The loop is an estimate until the slice RTL
+is timed.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+For analysis each ``fakeram_256x64`` draws 3 mW and each ``fakeram7_256x32``
+1.5 mW, so the 34 SRAMs draw 32 x 3 + 2 x 1.5 = 99 mW. The 96 mW of the slice
+SRAMs lie under the four slices, about 1.8 W/mm2 over 53,200 um2.
+
+Static drop must stay within 3% on each rail, and the drops of the two levels
+add, so the limit is divided as 2.5% for the top and 0.5% for a slice. A slice
+is small and its straps meet the top's grid over its whole area, so its own
+drop is small. Most of the drop is in the top's M8 and M9 grid between the
+bumps and the slice row.
+
+The top is fed from bumps on a 50 um pitch for each rail, about 32 per rail
+over the die (estimate). Each bump is a 16 um pad that feeds the M9 straps
+under it, which spreads its current better than a single point would. If the
+first analysis is over the top's share, the pitch over the slice row tightens
+to 40 um. The integration notes state this bump assumption.
+
+Verification
+------------
+
+The reference model, the top-level bench and two Murphi models of the ID life
+cycle are written from this document and the interface document. None of them
+has been run on the RTL yet. The bench runs and the flow runs that cover each
+case of the design review are listed in the design review table. The bench run
+test=workload is to measure the throughput target of 95% accepted cycles on
+each link under uniform random traffic with both outputs always ready.
+
+Reference documents
+-------------------
+
+* PCI Express Base Specification, Revision 6.0
+* AMBA AXI and ACE Protocol Specification
