@@ -1,0 +1,58 @@
+// Clock and reset generation for the top
+//
+// The AXI clock is a gated branch of clk, opened by s_axi_aclken in the cycle
+// before each of its rising edges. Both asynchronous resets are synchronized,
+// rst_n on clk and axi_rst_n on clk_axi, and the core reset is then passed to
+// each slice through its own two-flop pipeline.
+module pxt_clkrst
+  import pxt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              axi_rst_n,
+  input  logic              s_axi_aclken,
+  input  logic              scan_en,
+  output logic              clk_axi,
+  output logic              core_rst_n,
+  output logic              axi_slave_rst_n,
+  output logic [SLICES-1:0] slice_rst_n
+);
+
+  logic [SLICES-1:0] slice_stage;
+
+  // AXI clock branch
+  pxt_clock_gate u_axi_gate (
+    .clk(clk),
+    .enable(s_axi_aclken),
+    .scan_en(scan_en),
+    .gated_clk(clk_axi)
+  );
+
+  // reset synchronizers
+  pxt_sync u_core_sync (
+    .clk(clk),
+    .async_in(rst_n),
+    .sync_out(core_rst_n)
+  );
+
+  pxt_sync u_axi_sync (
+    .clk(clk_axi),
+    .async_in(axi_rst_n),
+    .sync_out(axi_slave_rst_n)
+  );
+
+  // slice reset pipelines
+  // Each slice gets its own pair of flops so that the second one can be
+  // placed at the slice edge. The pairs are logically identical and must not
+  // be merged.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_stage <= '0;
+      slice_rst_n <= '0;
+    end else begin
+      slice_stage <= '1;
+      slice_rst_n <= slice_stage;
+    end
+  end
+
+endmodule

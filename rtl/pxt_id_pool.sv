@@ -1,0 +1,213 @@
+// Pool of free proxy tags and the entry writes of new allocations.
+// Each slice keeps one FIFO here topped up on credit, and every allocation takes
+// a FIFO head in turn among the slices, skipping a head whose bank is read by the
+// lookup that reaches the SRAMs at the same edge as this write. When every head
+// is blocked the write waits in a two-entry deferral buffer, and both input
+// readies stay low until it has gone, so that no further lookup can delay it.
+module pxt_id_pool
+  import pxt_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // free IDs pushed by the slices
+  input  logic [SLICES-1:0]                      free_valid,
+  input  logic [SLICES-1:0][LOCAL_ID_WIDTH-1:0]  free_id,
+
+  // allocation at request edge 1
+  input  logic                                   request_pending,
+  input  logic                                   alloc_valid,
+  input  logic [ENTRY_EPOCH_LSB-1:0]             alloc_entry,
+  input  logic [7:0]                             alloc_inject,
+  output logic [TAG_WIDTH-1:0]                   alloc_tag,
+
+  // lookup register loaded at the same edge as the write registers
+  input  logic                                   lookup_valid,
+  input  logic [SLICE_WIDTH-1:0]                 lookup_slice,
+  input  logic [BANK_WIDTH-1:0]                  lookup_bank,
+
+  // conditions for the input readies of the next cycle
+  output logic                                   tags_available,
+  output logic                                   write_hold,
+
+  // entry writes, each also returning one credit to its slice
+  output logic [SLICES-1:0]                      wr_valid,
+  output logic [SLICES-1:0][LOCAL_ID_WIDTH-1:0]  wr_id,
+  output logic [SLICES-1:0][ENTRY_WIDTH-1:0]     wr_entry,
+  output logic [SLICES-1:0][7:0]                 wr_inject
+);
+
+  // Epoch and retired flag are zero in revision A, so they are not stored.
+  localparam int STORED_WIDTH = ENTRY_EPOCH_LSB;
+  localparam int ZERO_WIDTH = ENTRY_RETIRED_BIT + 1 - ENTRY_EPOCH_LSB;
+  localparam int WRITE_WIDTH = 8 + STORED_WIDTH + LOCAL_ID_WIDTH;
+  localparam int DEFER_WIDTH = SLICE_WIDTH + WRITE_WIDTH;
+  localparam int DEFER_DEPTH = 2;
+
+  logic [SLICES-1:0]                       fifo_pop;
+  logic [SLICES-1:0]                       fifo_valid;
+  logic [SLICES-1:0][LOCAL_ID_WIDTH-1:0]   fifo_head;
+  logic [SLICES-1:0][FREE_FIFO_DEPTH-1:0]  fifo_entry_valid;
+  logic [SLICES-1:0][1:0]                  fifo_level;
+  logic [3:0]                              id_level;
+
+  logic                                    defer_valid;
+  logic [DEFER_WIDTH-1:0]                  defer_head;
+  logic [DEFER_DEPTH-1:0]                  defer_entry_valid;
+  logic [SLICE_WIDTH-1:0]                  defer_slice;
+  logic [BANK_WIDTH-1:0]                   defer_bank;
+  logic                                    defer_issue;
+  logic                                    defer_push;
+
+  logic [SLICES-1:0]                       head_blocked;
+  logic [SLICES-1:0]                       candidate;
+  logic [SLICES-1:0]                       eligible;
+  logic                                    any_candidate;
+  logic [SLICE_WIDTH-1:0]                  rotate_q;
+  logic [SLICE_WIDTH-1:0]                  choice;
+  logic [SLICE_WIDTH-1:0]                  choice_index;
+  logic                                    choice_found;
+  logic                                    new_issue;
+  logic [WRITE_WIDTH-1:0]                  new_write;
+
+  // free-ID FIFOs, one per slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_fifo
+    pxt_hdr_queue #(
+      .WIDTH(LOCAL_ID_WIDTH),
+      .DEPTH(FREE_FIFO_DEPTH)
+    ) u_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push_valid(free_valid[slice]),
+      .push_data(free_id[slice]),
+      .head_valid(fifo_valid[slice]),
+      .head_ready(fifo_pop[slice]),
+      .head_data(fifo_head[slice]),
+      .entry_valid(fifo_entry_valid[slice])
+    );
+
+    // IDs held, counted up to three
+    assign fifo_level[slice] = {1'b0, fifo_entry_valid[slice][0]}
+                             + {1'b0, fifo_entry_valid[slice][1]}
+                             + {1'b0, fifo_entry_valid[slice][2]};
+  end
+
+  // The request in the input register takes its ID at this edge. Two more
+  // must remain after it, for the request that may enter at this edge and for
+  // the one that the registered ready may admit at the next.
+  always_comb begin
+    id_level = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      id_level = id_level + {2'b00, fifo_level[slice]};
+    end
+  end
+
+  assign tags_available = id_level >= (4'd2 + {3'b000, request_pending});
+
+  // deferred write at the head of the buffer
+  assign defer_slice = defer_head[WRITE_WIDTH +: SLICE_WIDTH];
+  assign defer_bank = defer_head[ROW_WIDTH +: BANK_WIDTH];
+  assign defer_issue = defer_valid & ~(lookup_valid & (lookup_slice == defer_slice) & (lookup_bank == defer_bank));
+
+  // heads free of the lookup and of the deferred write's port
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_candidate
+    assign head_blocked[slice] = (lookup_valid & (lookup_slice == SLICE_WIDTH'(slice)) & (lookup_bank == fifo_head[slice][ROW_WIDTH +: BANK_WIDTH]))
+                               | (defer_issue & (defer_slice == SLICE_WIDTH'(slice)));
+    assign candidate[slice] = fifo_valid[slice] & ~head_blocked[slice];
+  end
+
+  assign any_candidate = |candidate;
+
+  // with every head blocked the allocation still takes one and defers its write
+  assign eligible = any_candidate ? candidate : fifo_valid;
+
+  // first eligible slice at or after the rotation pointer
+  always_comb begin
+    choice = rotate_q;
+    choice_found = 1'b0;
+    for (int step = 0; step < SLICES; step++) begin
+      choice_index = rotate_q + SLICE_WIDTH'(step);
+      if (!choice_found && eligible[choice_index]) begin
+        choice = choice_index;
+        choice_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_q <= '0;
+    end else if (alloc_valid) begin
+      rotate_q <= choice + 1'b1;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_pop
+    assign fifo_pop[slice] = alloc_valid & (choice == SLICE_WIDTH'(slice));
+  end
+
+  assign alloc_tag = {choice, fifo_head[choice]};
+  assign new_write = {alloc_inject, alloc_entry, fifo_head[choice]};
+  assign new_issue = alloc_valid & any_candidate;
+  assign defer_push = alloc_valid & ~any_candidate;
+
+  // deferral buffer
+  pxt_hdr_queue #(
+    .WIDTH(DEFER_WIDTH),
+    .DEPTH(DEFER_DEPTH)
+  ) u_defer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_valid(defer_push),
+    .push_data({choice, new_write}),
+    .head_valid(defer_valid),
+    .head_ready(defer_issue),
+    .head_data(defer_head),
+    .entry_valid(defer_entry_valid)
+  );
+
+  // The last term covers a write deferred at this very edge, because only the
+  // request now in the input register can allocate.
+  assign write_hold = defer_entry_valid[1]
+                    | (defer_entry_valid[0] & ~defer_issue)
+                    | (request_pending & ~any_candidate);
+
+  // write registers, one per slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_write
+    logic                   from_defer;
+    logic                   load;
+    logic [WRITE_WIDTH-1:0] write_d;
+    logic [WRITE_WIDTH-1:0] write_q;
+
+    assign from_defer = defer_issue & (defer_slice == SLICE_WIDTH'(slice));
+    assign load = from_defer | (new_issue & (choice == SLICE_WIDTH'(slice)));
+    assign write_d = from_defer ? defer_head[WRITE_WIDTH-1:0] : new_write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_valid[slice] <= 1'b0;
+      end else begin
+        wr_valid[slice] <= load;
+      end
+    end
+
+    pxt_gated_register #(
+      .WIDTH(WRITE_WIDTH)
+    ) u_write (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .enable(load),
+      .d(write_d),
+      .q(write_q)
+    );
+
+    assign wr_id[slice] = write_q[LOCAL_ID_WIDTH-1:0];
+    assign wr_entry[slice] = {{ZERO_WIDTH{1'b0}}, write_q[LOCAL_ID_WIDTH +: STORED_WIDTH]};
+    assign wr_inject[slice] = write_q[LOCAL_ID_WIDTH + STORED_WIDTH +: 8];
+  end
+
+endmodule

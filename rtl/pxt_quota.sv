@@ -1,0 +1,237 @@
+// Per-source quota and the eligibility vector
+//
+// Every source keeps two headroom registers, reserve (R - res_used) and cap
+// (C - pool_used), and the pool keeps one (P - pool_total). There is at most
+// one allocation and one release per cycle, so each is served by one shared
+// read, step and write-back, and limit writes and count returns from the
+// register block are added as a delta to the selected source. The charge of an
+// allocation and the eligibility flops are both decided from the registered
+// headroom, so src_eligible follows a count one edge after it changes.
+module pxt_quota
+  import pxt_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // allocation at request edge 1
+  input  logic                    alloc_valid,
+  input  logic [SOURCE_WIDTH-1:0] alloc_source,
+  output logic                    alloc_pool,
+
+  // release at completion edge 6
+  input  logic                    release_valid,
+  input  logic [SOURCE_WIDTH-1:0] release_source,
+  input  logic                    release_pool,
+
+  // register access to one source, in two's complement
+  // The headroom outputs carry only the low bits, which is all that the used
+  // count (limit minus headroom) needs.
+  input  logic [SOURCE_WIDTH-1:0] select_source,
+  output logic [COUNT_WIDTH-1:0]  select_reserve_headroom,
+  output logic [COUNT_WIDTH-1:0]  select_cap_headroom,
+  input  logic                    adjust_valid,
+  input  logic                    adjust_reserve,
+  input  logic                    adjust_cap,
+  input  logic                    adjust_pool,
+  input  logic [COUNT_WIDTH:0]    adjust_delta,
+
+  output logic [SOURCES-1:0]      src_eligible
+);
+
+  localparam int HEAD_WIDTH = COUNT_WIDTH + 1;
+
+  // limit reset values, as in the register block
+  localparam logic [HEAD_WIDTH-1:0] RESERVE_RESET = HEAD_WIDTH'(128);
+  localparam logic [HEAD_WIDTH-1:0] CAP_RESET = HEAD_WIDTH'(1024);
+  localparam logic [HEAD_WIDTH-1:0] POOL_RESET = HEAD_WIDTH'(3840);
+
+  logic [HEAD_WIDTH-1:0] reserve_headroom [SOURCES];
+  logic [HEAD_WIDTH-1:0] cap_headroom [SOURCES];
+  logic [SOURCES-1:0]    reserve_open;
+  logic [SOURCES-1:0]    cap_open;
+  logic [HEAD_WIDTH-1:0] select_reserve;
+  logic [HEAD_WIDTH-1:0] select_cap;
+  logic [HEAD_WIDTH-1:0] adjust_base;
+  logic [HEAD_WIDTH-1:0] adjust_sum;
+  logic [HEAD_WIDTH-1:0] adjust_up;
+  logic [HEAD_WIDTH-1:0] adjust_down;
+  logic                  alloc_meets_adjust;
+  logic                  release_meets_adjust;
+  logic [HEAD_WIDTH-1:0] reserve_load;
+  logic [HEAD_WIDTH-1:0] cap_load;
+  logic [HEAD_WIDTH-1:0] alloc_reserve_next;
+  logic [HEAD_WIDTH-1:0] alloc_cap_next;
+  logic [HEAD_WIDTH-1:0] release_reserve_next;
+  logic [HEAD_WIDTH-1:0] release_cap_next;
+
+  logic [HEAD_WIDTH-1:0] pool_headroom;
+  logic                  pool_open;
+  logic                  pool_take;
+  logic                  pool_give;
+  logic                  pool_adjust;
+  logic [HEAD_WIDTH-1:0] pool_base;
+  logic [HEAD_WIDTH-1:0] pool_next;
+  logic                  pool_enable;
+  logic                  pool_clk;
+
+  function automatic logic above_zero(input logic [HEAD_WIDTH-1:0] value);
+    return !value[HEAD_WIDTH-1] && (|value[HEAD_WIDTH-2:0]);
+  endfunction
+
+  // One step up or down. Both neighbours are formed from the early base and
+  // the late allocation and release strobes only pick one of three. The pick
+  // is written as an AND-OR so that synthesis does not share the two adders
+  // behind a select on their inputs.
+  function automatic logic [HEAD_WIDTH-1:0] step(
+    input logic [HEAD_WIDTH-1:0] base,
+    input logic                  give,
+    input logic                  take
+  );
+    logic [HEAD_WIDTH-1:0] up;
+    logic [HEAD_WIDTH-1:0] down;
+    logic                  hold;
+    up = base + HEAD_WIDTH'(1);
+    down = base - HEAD_WIDTH'(1);
+    hold = give == take;
+    return ({HEAD_WIDTH{hold}} & base)
+         | ({HEAD_WIDTH{give && !take}} & up)
+         | ({HEAD_WIDTH{take && !give}} & down);
+  endfunction
+
+  // charge of this allocation
+  assign alloc_pool = !reserve_open[alloc_source];
+
+  // selected source and shared adjust
+  assign select_reserve = reserve_headroom[select_source];
+  assign select_cap = cap_headroom[select_source];
+  assign select_reserve_headroom = select_reserve[COUNT_WIDTH-1:0];
+  assign select_cap_headroom = select_cap[COUNT_WIDTH-1:0];
+  assign adjust_base = adjust_reserve ? select_reserve : select_cap;
+  assign adjust_sum = adjust_base + adjust_delta;
+  assign adjust_up = adjust_sum + HEAD_WIDTH'(1);
+  assign adjust_down = adjust_sum - HEAD_WIDTH'(1);
+
+  // The reset values are loaded through the adjust path, so the headroom
+  // registers need no reset gate of their own on every bit.
+  assign reserve_load = rst_n ? adjust_sum : RESERVE_RESET;
+  assign cap_load = rst_n ? adjust_sum : CAP_RESET;
+
+  // shared allocation and release steps
+  // When the allocation or release lands on the register being adjusted, its
+  // step starts from the adjusted value. The choice rests on source numbers
+  // and flags only, so the late strobes select nothing here.
+  assign alloc_meets_adjust = adjust_valid && alloc_source == select_source;
+  assign release_meets_adjust = adjust_valid && release_source == select_source;
+  assign alloc_reserve_next = (alloc_meets_adjust && adjust_reserve) ? adjust_down : reserve_headroom[alloc_source] - HEAD_WIDTH'(1);
+  assign alloc_cap_next = (alloc_meets_adjust && adjust_cap) ? adjust_down : cap_headroom[alloc_source] - HEAD_WIDTH'(1);
+  assign release_reserve_next = (release_meets_adjust && adjust_reserve) ? adjust_up : reserve_headroom[release_source] + HEAD_WIDTH'(1);
+  assign release_cap_next = (release_meets_adjust && adjust_cap) ? adjust_up : cap_headroom[release_source] + HEAD_WIDTH'(1);
+
+  // source headroom
+  // A register that is charged and refunded in the same cycle keeps its
+  // value, or takes the adjusted value. The write-back selects are one-hot.
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source
+    logic                  alloc_hit;
+    logic                  release_hit;
+    logic                  adjust_hit;
+    logic                  reserve_take;
+    logic                  reserve_give;
+    logic                  reserve_adjust;
+    logic                  reserve_enable;
+    logic [HEAD_WIDTH-1:0] reserve_next;
+    logic                  reserve_clk;
+    logic [HEAD_WIDTH-1:0] reserve_value;
+    logic                  cap_take;
+    logic                  cap_give;
+    logic                  cap_adjust;
+    logic                  cap_enable;
+    logic [HEAD_WIDTH-1:0] cap_next;
+    logic                  cap_clk;
+    logic [HEAD_WIDTH-1:0] cap_value;
+
+    assign alloc_hit = alloc_valid && alloc_source == SOURCE_WIDTH'(s);
+    assign release_hit = release_valid && release_source == SOURCE_WIDTH'(s);
+    assign adjust_hit = adjust_valid && select_source == SOURCE_WIDTH'(s);
+
+    // reserve
+    assign reserve_adjust = !rst_n || (adjust_hit && adjust_reserve);
+    assign reserve_take = rst_n && alloc_hit && reserve_open[s];
+    assign reserve_give = rst_n && release_hit && !release_pool;
+    assign reserve_enable = reserve_adjust || (reserve_take != reserve_give);
+    assign reserve_next = ({HEAD_WIDTH{reserve_adjust && reserve_take == reserve_give}} & reserve_load)
+                        | ({HEAD_WIDTH{reserve_take && !reserve_give}} & alloc_reserve_next)
+                        | ({HEAD_WIDTH{reserve_give && !reserve_take}} & release_reserve_next);
+
+    pxt_clock_gate u_reserve_gate (
+      .clk(clk),
+      .enable(reserve_enable),
+      .scan_en(scan_en),
+      .gated_clk(reserve_clk)
+    );
+
+    always_ff @(posedge reserve_clk) begin
+      reserve_value <= reserve_next;
+    end
+
+    // cap
+    assign cap_adjust = !rst_n || (adjust_hit && adjust_cap);
+    assign cap_take = rst_n && alloc_hit && !reserve_open[s];
+    assign cap_give = rst_n && release_hit && release_pool;
+    assign cap_enable = cap_adjust || (cap_take != cap_give);
+    assign cap_next = ({HEAD_WIDTH{cap_adjust && cap_take == cap_give}} & cap_load)
+                    | ({HEAD_WIDTH{cap_take && !cap_give}} & alloc_cap_next)
+                    | ({HEAD_WIDTH{cap_give && !cap_take}} & release_cap_next);
+
+    pxt_clock_gate u_cap_gate (
+      .clk(clk),
+      .enable(cap_enable),
+      .scan_en(scan_en),
+      .gated_clk(cap_clk)
+    );
+
+    always_ff @(posedge cap_clk) begin
+      cap_value <= cap_next;
+    end
+
+    assign reserve_headroom[s] = reserve_value;
+    assign cap_headroom[s] = cap_value;
+    assign reserve_open[s] = above_zero(reserve_value);
+    assign cap_open[s] = above_zero(cap_value);
+  end
+
+  // pool headroom
+  assign pool_take = alloc_valid && alloc_pool;
+  assign pool_give = release_valid && release_pool;
+  assign pool_adjust = adjust_valid && adjust_pool;
+  assign pool_base = pool_adjust ? pool_headroom + adjust_delta : pool_headroom;
+  assign pool_next = step(pool_base, pool_give, pool_take);
+  assign pool_enable = !rst_n || pool_take || pool_give || pool_adjust;
+
+  pxt_clock_gate u_pool_gate (
+    .clk(clk),
+    .enable(pool_enable),
+    .scan_en(scan_en),
+    .gated_clk(pool_clk)
+  );
+
+  always_ff @(posedge pool_clk) begin
+    if (!rst_n) begin
+      pool_headroom <= POOL_RESET;
+    end else begin
+      pool_headroom <= pool_next;
+    end
+  end
+
+  assign pool_open = above_zero(pool_headroom);
+
+  // eligibility
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src_eligible <= '0;
+    end else begin
+      src_eligible <= reserve_open | (cap_open & {SOURCES{pool_open}});
+    end
+  end
+
+endmodule

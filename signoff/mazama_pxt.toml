@@ -1,0 +1,43 @@
+include = "signoff/mazama_pxt.limits.toml"
+design = "designs/mazama_pxt.json"
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/$rev/mazama_pxt/synth.v"
+odb = "build/$rev/mazama_pxt/final.odb"
+gds = "build/$rev/mazama_pxt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mazama_pxt/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mazama_pxt/shift.sdc"]
+
+[[macro]]
+name = "pxt_slice"
+lef = "build/$rev/pxt_slice/views/pxt_slice.lef"
+gds = "build/$rev/pxt_slice/final.gds"
+lib = { slow = "build/$rev/pxt_slice/views/pxt_slice_slow.lib", fast = "build/$rev/pxt_slice/views/pxt_slice_fast.lib" }
+report = "build/signoff/pxt_slice/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized on clk and clk_axi before use"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

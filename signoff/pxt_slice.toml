@@ -1,0 +1,50 @@
+include = "signoff/pxt_slice.limits.toml"
+design = "designs/pxt_slice.json"
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/$rev/pxt_slice/synth.v"
+odb = "build/$rev/pxt_slice/final.odb"
+gds = "build/$rev/pxt_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pxt_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pxt_slice/shift.sdc"]
+
+# The top side of every slice port is a register across the strip, which
+# costs about 150 ps at the slow corner, so it takes 55% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.519]
+output_ns = [0.0, 0.519]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[allow]]
+what = "unread_input"
+names = ["epoch", "rt_credit"]
+reason = "revision B's completion timeout reads these; revision A carries the ports so that the outline and pins stay the same"
+
+[[allow]]
+what = "constant_output"
+names = ["lk_resp_retire"]
+reason = "revision B marks retires on this port; revision A never retires, so the port is tied low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
