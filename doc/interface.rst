@@ -358,8 +358,9 @@ Latency
 The latency of a header is the number of edges from the edge that transfers
 it in to the edge that transfers it out, less the edges in between at which
 its output port had valid high and ready low. The specification's limits are
-8 for a request and 9 for a completion. The block gives 3 for every request
-and 7 for every completion that is not dropped.
+8 for a request and 9 for a completion. The block gives 3 for a request and
+7 for a completion that is not dropped while its output stays ready, and at
+most one more after the output has stalled.
 
 Ready and bubbles
 ~~~~~~~~~~~~~~~~~
@@ -613,15 +614,21 @@ Both resets are asynchronous inputs that the block synchronizes on ``clk``.
 
 ``rst_n`` must stay low for at least 8 edges. From the second edge after the
 first edge that samples ``rst_n`` low, the core is in reset: ``req_in_ready``,
-``cpl_in_ready``, ``req_out_valid``, ``cpl_out_valid``, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low, ``src_eligible`` is zero,
-and every header that has transferred in but not out is discarded. A header
-that transfers in at the first two edges after ``rst_n`` falls may be lost.
-The core leaves reset two edges after the first edge that samples ``rst_n``
-high. The core reset clears the tag tables, the pool, the counts, the
-counters and every register. It keeps the contents of the domain table.
-Completions for requests taken before a core reset must never reach
-``cpl_in`` after it, because the reset frees their tags.
+``cpl_in_ready``, ``req_out_valid`` and ``cpl_out_valid`` are low,
+``src_eligible`` is zero, and every header that has transferred in but not out
+is discarded. A header that transfers in at the first two edges after
+``rst_n`` falls may be lost. The core leaves reset two edges after the first
+edge that samples ``rst_n`` high. The AXI slave's ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low from the first rising edge of
+``clk_axi`` at or after the edge at which the core enters reset. The register
+block enters reset at that same ``clk_axi`` edge and leaves it at the first
+rising edge of ``clk_axi`` at or after the edge at which the core leaves
+reset. A transfer at the edge at which the register block enters reset ends
+with SLVERR, and a read with data zero. The core reset clears the tag
+tables, the pool, the counts, the counters and every register. It keeps the
+contents of the domain table. Completions for requests taken before a core
+reset must never reach ``cpl_in`` after it, because the reset frees their
+tags.
 
 ``axi_rst_n`` must stay low for at least 4 rising edges of ``clk_axi``
 (8 edges). It resets only the AXI slave: the slave returns to idle and holds

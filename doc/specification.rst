@@ -721,9 +721,18 @@ Both are asynchronous inputs. ``rst_n`` passes through a ``pxt_sync`` on
 reset drives the top's flops, and a two-flop pipeline for each slice carries
 it to the slice's ``rst_n``. A core reset clears the bitmaps, the pool, the
 pipelines, the queues, the headroom, the counters and the registers. It keeps
-the SRAM contents. The AXI slave holds its ready outputs low while either
-reset is asserted, and the header ports hold their readies low during a core
-reset, so no port accepts a transfer while the logic behind it is in reset.
+the SRAM contents. The header ports hold their readies low during a core
+reset. Every AXI output comes straight from a ``clk_axi`` flop, so the AXI
+slave and the register block see the core reset through one more flop,
+``core_axi_rst_n``, loaded at every ``clk_axi`` edge. The slave's ready flops
+look one edge ahead at the core reset and at the AXI synchronizer, so they are
+low from the same ``clk_axi`` edge at which the register block enters reset,
+and no port accepts a transfer while the logic behind it is in reset. A
+transfer that lands on that very edge was taken while the register block
+still ran; it is not applied and ends with SLVERR. Driving the readies from
+a gate on the core reset instead would leave no time under the AXI output
+budget, because the core reset can change on a ``clk`` edge between two
+``clk_axi`` edges.
 
 Core reset
 ~~~~~~~~~~

@@ -66,6 +66,7 @@ module mazama_pxt
   logic                                 clk_axi;
   logic                                 core_rst_n;
   logic                                 axi_slave_rst_n;
+  logic                                 core_axi_rst_n;
   logic [SLICES-1:0]                    slice_rst_n;
 
   // register block
@@ -171,6 +172,7 @@ module mazama_pxt
     .clk_axi(clk_axi),
     .core_rst_n(core_rst_n),
     .axi_slave_rst_n(axi_slave_rst_n),
+    .core_axi_rst_n(core_axi_rst_n),
     .slice_rst_n(slice_rst_n)
   );
 
@@ -178,7 +180,8 @@ module mazama_pxt
   pxt_regs u_regs (
     .clk(clk),
     .clk_axi(clk_axi),
-    .rst_n(core_rst_n),
+    .rst_n(core_axi_rst_n),
+    .core_rst_n(core_rst_n),
     .axi_rst_n(axi_slave_rst_n),
     .scan_en(scan_en),
     .s_axi_awvalid(s_axi_awvalid),

@@ -4,17 +4,21 @@
 // are offered and otherwise a read, and holds it in its request registers. The
 // register block on clk executes it and raises done, and the slave returns the
 // response at its next edge. A request caught by the core reset ends with
-// SLVERR and read data zero.
+// SLVERR and read data zero. Every AXI output is a flop.
 module pxt_axi_slave (
   input  logic        clk_axi,
   input  logic        rst_n,
+  input  logic        core_axi_rst_n,
   input  logic        core_rst_n,
   input  logic        scan_en,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
+  // verilator lint_off UNUSEDSIGNAL
+  // The two low address bits are ignored.
   input  logic [11:0] s_axi_awaddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        s_axi_wvalid,
   output logic        s_axi_wready,
   input  logic [31:0] s_axi_wdata,
@@ -24,7 +28,9 @@ module pxt_axi_slave (
   output logic [1:0]  s_axi_bresp,
   input  logic        s_axi_arvalid,
   output logic        s_axi_arready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] s_axi_araddr,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
   output logic [31:0] s_axi_rdata,
@@ -45,7 +51,6 @@ module pxt_axi_slave (
   logic write_response;
   logic read_response;
   logic error;
-  logic ports_open;
   logic idle;
   logic write_offered;
   logic write_take;
@@ -56,16 +61,12 @@ module pxt_axi_slave (
   logic read_data_enable;
   logic read_data_clk;
 
-  // Ready and valid outputs are cut by the synchronized resets directly,
-  // because the slave's own flops see a reset only at the next clk_axi edge.
-  // The core reset can begin between two of them, so its path to the ready
-  // outputs starts on a clk edge and needs its own output budget.
-  assign ports_open = rst_n && core_rst_n;
-  assign s_axi_awready = write_ready && ports_open;
-  assign s_axi_wready = write_ready && ports_open;
-  assign s_axi_arready = read_ready && ports_open;
-  assign s_axi_bvalid = write_response && rst_n;
-  assign s_axi_rvalid = read_response && rst_n;
+  // outputs
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
+  assign s_axi_bvalid = write_response;
+  assign s_axi_rvalid = read_response;
   assign s_axi_bresp = {error, 1'b0};
   assign s_axi_rresp = {error, 1'b0};
 
@@ -74,14 +75,20 @@ module pxt_axi_slave (
   assign write_offered = s_axi_awvalid && s_axi_wvalid;
   assign write_take = s_axi_awready && write_offered;
   assign read_take = s_axi_arready && s_axi_arvalid;
-  assign request_end = request_valid && (request_done || !core_rst_n);
+  assign request_end = request_valid && (request_done || !core_axi_rst_n);
 
   // handshake state
+  // The readies look at core_rst_n, which core_axi_rst_n copies at this same
+  // edge, so they fall together with the register block's reset. A transfer
+  // at that edge is still taken and then ends with SLVERR.
+  // A write taken at the edge at which the AXI reset reaches these flops
+  // is kept for one more clk_axi period, so that the clk side applies it
+  // like any other write that has transferred. Its response is abandoned.
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
-      request_valid <= 1'b0;
+      request_valid <= write_take;
       write_response <= 1'b0;
       read_response <= 1'b0;
       error <= 1'b0;
@@ -120,16 +127,16 @@ module pxt_axi_slave (
   );
 
   always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-      request_strobe <= '0;
-    end else if (write_take) begin
+    if (write_take) begin
       request_write <= 1'b1;
       request_address <= s_axi_awaddr[11:2];
       request_data <= s_axi_wdata;
       request_strobe <= s_axi_wstrb;
+    end else if (!rst_n) begin
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+      request_strobe <= '0;
     end else begin
       request_write <= 1'b0;
       request_address <= s_axi_araddr[11:2];

@@ -3,7 +3,8 @@
 // The AXI clock is a gated branch of clk, opened by s_axi_aclken in the cycle
 // before each of its rising edges. Both asynchronous resets are synchronized,
 // rst_n on clk and axi_rst_n on clk_axi, and the core reset is then passed to
-// each slice through its own two-flop pipeline.
+// each slice through its own two-flop pipeline. The register block takes a
+// copy of the core reset retimed to clk_axi.
 module pxt_clkrst
   import pxt_pkg::*;
 (
@@ -15,6 +16,7 @@ module pxt_clkrst
   output logic              clk_axi,
   output logic              core_rst_n,
   output logic              axi_slave_rst_n,
+  output logic              core_axi_rst_n,
   output logic [SLICES-1:0] slice_rst_n
 );
 
@@ -40,6 +42,14 @@ module pxt_clkrst
     .async_in(axi_rst_n),
     .sync_out(axi_slave_rst_n)
   );
+
+  // core reset on clk_axi
+  // The AXI slave lowers its ready flops at the clk_axi edge at which this
+  // flop falls, so the register block must not enter reset any earlier. It
+  // trails core_rst_n by one or two clk edges.
+  always_ff @(posedge clk_axi) begin
+    core_axi_rst_n <= core_rst_n;
+  end
 
   // slice reset pipelines
   // Each slice gets its own pair of flops so that the second one can be

@@ -10,7 +10,12 @@ module pxt_regs
 (
   input  logic                                 clk,
   input  logic                                 clk_axi,
+
+  // resets
+  // rst_n is the core reset retimed to clk_axi. core_rst_n is the same reset
+  // before the retiming, which the slave's readies follow.
   input  logic                                 rst_n,
+  input  logic                                 core_rst_n,
   input  logic                                 axi_rst_n,
   input  logic                                 scan_en,
 
@@ -195,7 +200,8 @@ module pxt_regs
   pxt_axi_slave u_slave (
     .clk_axi(clk_axi),
     .rst_n(axi_rst_n),
-    .core_rst_n(rst_n),
+    .core_axi_rst_n(rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
