@@ -291,7 +291,7 @@ Every other request passes unchanged. Requests leave in the order they came
 in.
 
 The proxy tag is ``{slice[1:0], bank[3:0], row[7:0]}``. Bank is below
-``BANKS`` (8), so a tag names one of 8,192 entries. The order in which free
+``BANKS`` (10), so a tag names one of 10,240 entries. The order in which free
 tags are given out is free, and the bench may not depend on it. A tag is
 never given out while an earlier request still holds it.
 
@@ -407,7 +407,7 @@ The switch's ingress arbiters take L = 4 cycles from ``src_eligible`` to the
 request at ``req_in``, so a source can have L + 2 = 6 requests in flight
 after its eligibility falls. Software must keep
 
-``sum(R) + P + 32 * 6 <= 8,192 - (poisoned tags)``
+``sum(R) + P + 32 * 6 <= 10,240 - (poisoned tags)``
 
 Within that rule ``req_in_ready`` never falls for want of a tag.
 
@@ -436,12 +436,12 @@ response. Status counters wrap at 2^32 and are cleared by the core reset.
    * - ``0x004``
      - ``CONFIG``
      - RO
-     - ``0x2000_0008``
+     - ``0x2800_000A``
      - [3:0] BANKS, [31:16] table entries
    * - ``0x008``
      - ``POOL_SIZE``
      - RW
-     - 3,840
+     - 5,888
      - [13:0] P
    * - ``0x00C``
      - ``TIMEOUT_INTERVAL``

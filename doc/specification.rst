@@ -16,7 +16,8 @@ tag on the completion that ends the request. All other headers pass unchanged
 through the same stages, so each stream keeps its order.
 
 The block is built in ASAP7 for 1.06 GHz (0.943 ns) at the slow corner, with
-about 120,000 placed cells and 34 SRAMs. The ports, registers, header fields,
+about 120,000 placed cells. With the ten banks that the trial netlist set,
+it holds 42 SRAMs. The ports, registers, header fields,
 latency, quota rule, colliding requests and resets are defined in the
 interface document, and this document does not repeat its tables. Here we
 explain how the inside works and where the sizes come from. The trial netlist
@@ -62,16 +63,15 @@ own logic.
      - ``clk_axi`` gate, reset synchronizers, reset pipelines to the slices
    * - ``pxt_slice`` (four)
      - slice
-     - eight 256x64 SRAM banks, busy bitmap, free-ID search, SEC-DED
+     - ten 256x64 SRAM banks, busy bitmap, free-ID search, SEC-DED
 
 SRAMs, clock gates and synchronizers sit behind wrappers:
 ``pxt_sram_256x64`` (``fakeram_256x64``), ``pxt_sram_256x32``
 (``fakeram7_256x32``), ``pxt_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
 ``pxt_sync`` (two flops). Sizes and field positions are in ``pxt_pkg``.
-``BANKS`` is 8 and may be set anywhere from 6 to 10 once the trial netlist
-gives the slice area. Capacity follows it and throughput does not change. The
-rest of this document assumes 8 banks, which gives 2,048 entries per slice and
-8,192 in all.
+``BANKS`` may be set anywhere from 6 to 10, and the trial netlist set it to
+10 (see Slice outline). Capacity follows it and throughput does not change.
+Ten banks give 2,560 entries per slice and 10,240 in all.
 
 Floorplan
 ---------
@@ -99,12 +99,14 @@ handshake pins follow. North pins use M5, with M7 where more room is needed.
 The AXI, clock, reset and scan pins are on the west edge in M4 and M6, with
 the AXI pins and ``clk`` nearest the strip.
 
-In a slice the eight SRAMs stand in two rows of four along the south edge,
-flush with the slice edges, with banks 0 to 3 in the lower row and 4 to 7 in
-the upper row. A ``fakeram_256x64`` has all its pins on its west edge in M4.
-Each row is ordered MY, R0, MY, R0, which turns the pins of the first two
-macros toward a vertical channel between them, and those of the last two
-toward a second channel between those. The channels hold each bank's address,
+In a slice the ten SRAMs stand in rows of four along the south edge, flush
+with the slice edges, with banks 0 to 3 in the lower row, 4 to 7 in the
+middle row, and 8 and 9 in the two western columns of the upper row. A
+``fakeram_256x64`` has all its pins on its west edge in M4. Each row is
+ordered MY, R0, MY, R0, which turns the pins of the first two macros toward a
+vertical channel between them, and those of the last two toward a second
+channel between those. Beside banks 8 and 9 the logic band reaches down over
+the east half of the upper row. The channels hold each bank's address,
 data and hold buffers. The busy bitmap, the free-ID search, the ID supply and
 the SEC-DED logic fill the band above the macros, under the slice pins, which
 are all on the north edge in M5.
@@ -228,8 +230,7 @@ The proxy tag fills the 14-bit Tag field of the flit-mode header.
      - row
 
 The low 12 bits are the slice-local ID (``free_id``, ``wr_id``, ``lk_id``).
-With eight banks, bit 11 is always 0, and a tag whose bank field is 8 or more
-names no entry.
+With ten banks, a tag whose bank field is 10 or more names no entry.
 
 An entry is 57 bits. All of them are used.
 
@@ -512,7 +513,7 @@ lookup out of one bank at one edge.
 Slice side
 ~~~~~~~~~~
 
-A slice keeps a busy bit for each of its 2,048 rows in flops. A search that
+A slice keeps a busy bit for each of its 2,560 rows in flops. A search that
 rotates over the banks picks a free row, sets its busy bit and pushes the ID
 to the top with ``free_valid`` and ``free_id``. The slice holds 8 credits
 after reset, spends one on each push and gets one back with each
@@ -599,9 +600,9 @@ eligibility has fallen. These are proxied and counted beyond the limits. The
 table must have room for them, which gives the configuration rule of the
 interface document:
 
-``sum(R) + P + 32 * 6 <= 8,192 - (poisoned tags)``
+``sum(R) + P + 32 * 6 <= 10,240 - (poisoned tags)``
 
-With the reset values this is 4,096 + 3,840 + 192 = 8,128, which leaves room
+With the reset values this is 4,096 + 5,888 + 192 = 10,176, which leaves room
 for 64 poisoned tags. Within the rule ``req_in_ready`` never falls for want of
 an ID. This matters because posted requests must be able to pass a stalled
 non-posted request in the header pipeline.
@@ -729,7 +730,7 @@ look one edge ahead at the core reset and at the AXI synchronizer, so they are
 low from the same ``clk_axi`` edge at which the register block enters reset,
 and no port accepts a transfer while the logic behind it is in reset. A
 transfer that lands on that very edge was taken while the register block
-still ran; it is not applied and ends with SLVERR. Driving the readies from
+still ran. It is not applied and ends with SLVERR. Driving the readies from
 a gate on the core reset instead would leave no time under the AXI output
 budget, because the core reset can change on a ``clk`` edge between two
 ``clk_axi`` edges.
@@ -871,18 +872,23 @@ with two pin channels of at least 14 um give a width of 4 x 16.72 + 2 x 14 =
 94.9 um, so the slice is about 95 um wide. The channels must be 14 um at
 least, because rows shorter than that beside a macro get no tap cells unless a
 tapcell trial shows otherwise, and the bank buffers in the channels need taps.
-The two rows take the lower 84 um.
+The three rows take the lower 126 um, and the third holds only banks 8
+and 9.
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area left by the macros. At 50% that area is twice the cell area, so
 the height is
 
-``height = (8 x 702 um2 + 2 x cell area) / 95 um``
+``height = (BANKS x 702 um2 + 2 x cell area) / 95 um``
 
-The first estimate of 140 um gives 13,300 um2, of which 7,682 um2 is left by
-the macros. This holds 3,841 um2 of cells, or 0.145 um2 a cell for the
-expected 26,500 cells. The height is to be set from the trial netlist, and
-``BANKS`` is then chosen to bring the slice nearest 26,500 placed cells.
+The plan's first estimate of 140 um, with eight banks, gave 13,300 um2, or
+0.145 um2 a cell for the expected 26,500 cells. The trial netlist came out
+leaner. With eight banks ORFS synthesis gave 18,844 cells and the placed slice
+19,382 cells besides taps, and with ten banks synthesis gave 22,891 cells, so
+each bank costs about 2,000 cells. Ten banks bring the slice nearest the
+planned 26,500 placed cells, so ``BANKS`` is 10. The floorplan stage derives
+the height from the synthesized cell area, scan flops and taps included, for
+50%, and the run record of the trial netlist gives the result.
 Revision B's 8% more logic gives about 54% in the same outline.
 
 Top outline
@@ -1004,8 +1010,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 For analysis each ``fakeram_256x64`` draws 3 mW and each ``fakeram7_256x32``
-1.5 mW, so the 34 SRAMs draw 32 x 3 + 2 x 1.5 = 99 mW. The 96 mW of the slice
-SRAMs lie under the four slices, about 1.8 W/mm2 over 53,200 um2.
+1.5 mW, so the 42 SRAMs draw 40 x 3 + 2 x 1.5 = 123 mW. The 120 mW of the
+slice SRAMs lie under the four slices, about 2.2 W/mm2 over 53,200 um2.
 
 Static drop must stay within 3% on each rail, and the drops of the two levels
 add, so the limit is divided as 2.5% for the top and 0.5% for a slice. A slice

@@ -2,7 +2,7 @@
 package pxt_pkg;
 
   // table size
-  localparam int BANKS = 8;
+  localparam int BANKS = 10;
   localparam int ROWS = 256;
   localparam int SLICES = 4;
   localparam int SLICE_ENTRIES = BANKS * ROWS;
@@ -20,6 +20,11 @@ package pxt_pkg;
   localparam int SOURCE_WIDTH = 5;
   localparam int DOMAIN_WIDTH = 8;
   localparam int COUNT_WIDTH = 14;
+
+  // limit reset values, leaving eight tags per source beyond the reserves and the pool
+  localparam int RESERVE_RESET = 128;
+  localparam int CAP_RESET = 1024;
+  localparam int POOL_RESET = TABLE_ENTRIES - SOURCES * (RESERVE_RESET + 8);
 
   // free-ID pool
   localparam int FREE_FIFO_DEPTH = 8;

@@ -42,9 +42,9 @@ module pxt_quota
   localparam int HEAD_WIDTH = COUNT_WIDTH + 1;
 
   // limit reset values, as in the register block
-  localparam logic [HEAD_WIDTH-1:0] RESERVE_RESET = HEAD_WIDTH'(128);
-  localparam logic [HEAD_WIDTH-1:0] CAP_RESET = HEAD_WIDTH'(1024);
-  localparam logic [HEAD_WIDTH-1:0] POOL_RESET = HEAD_WIDTH'(3840);
+  localparam logic [HEAD_WIDTH-1:0] RESERVE_START = HEAD_WIDTH'(pxt_pkg::RESERVE_RESET);
+  localparam logic [HEAD_WIDTH-1:0] CAP_START = HEAD_WIDTH'(pxt_pkg::CAP_RESET);
+  localparam logic [HEAD_WIDTH-1:0] POOL_START = HEAD_WIDTH'(pxt_pkg::POOL_RESET);
 
   logic [HEAD_WIDTH-1:0] reserve_headroom [SOURCES];
   logic [HEAD_WIDTH-1:0] cap_headroom [SOURCES];
@@ -114,8 +114,8 @@ module pxt_quota
 
   // The reset values are loaded through the adjust path, so the headroom
   // registers need no reset gate of their own on every bit.
-  assign reserve_load = rst_n ? adjust_sum : RESERVE_RESET;
-  assign cap_load = rst_n ? adjust_sum : CAP_RESET;
+  assign reserve_load = rst_n ? adjust_sum : RESERVE_START;
+  assign cap_load = rst_n ? adjust_sum : CAP_START;
 
   // shared allocation and release steps
   // When the allocation or release lands on the register being adjusted, its
@@ -217,7 +217,7 @@ module pxt_quota
 
   always_ff @(posedge pool_clk) begin
     if (!rst_n) begin
-      pool_headroom <= POOL_RESET;
+      pool_headroom <= POOL_START;
     end else begin
       pool_headroom <= pool_next;
     end

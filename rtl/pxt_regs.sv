@@ -96,9 +96,9 @@ module pxt_regs
   // constant and reset values
   localparam logic [31:0] ID_VALUE = 32'h5058_0A01;
   localparam logic [31:0] CONFIG_VALUE = {16'(TABLE_ENTRIES), 12'd0, 4'(BANKS)};
-  localparam logic [COUNT_WIDTH-1:0] POOL_RESET = COUNT_WIDTH'(3840);
-  localparam logic [COUNT_WIDTH-1:0] RESERVE_RESET = COUNT_WIDTH'(128);
-  localparam logic [COUNT_WIDTH-1:0] CAP_RESET = COUNT_WIDTH'(1024);
+  localparam logic [COUNT_WIDTH-1:0] POOL_START = COUNT_WIDTH'(pxt_pkg::POOL_RESET);
+  localparam logic [COUNT_WIDTH-1:0] RESERVE_START = COUNT_WIDTH'(pxt_pkg::RESERVE_RESET);
+  localparam logic [COUNT_WIDTH-1:0] CAP_START = COUNT_WIDTH'(pxt_pkg::CAP_RESET);
 
   // word addresses below 0x100
   localparam logic [5:0] WORD_ID = 6'd0;
@@ -331,7 +331,7 @@ module pxt_regs
 
     always_ff @(posedge reserve_clk) begin
       if (!rst_n) begin
-        reserve_value <= RESERVE_RESET;
+        reserve_value <= RESERVE_START;
       end else begin
         reserve_value <= limit_new;
       end
@@ -349,7 +349,7 @@ module pxt_regs
 
     always_ff @(posedge cap_clk) begin
       if (!rst_n) begin
-        cap_value <= CAP_RESET;
+        cap_value <= CAP_START;
       end else begin
         cap_value <= limit_new;
       end
@@ -391,7 +391,7 @@ module pxt_regs
 
   always_ff @(posedge pool_clk) begin
     if (!rst_n) begin
-      pool_size <= POOL_RESET;
+      pool_size <= POOL_START;
     end else begin
       pool_size <= limit_new;
     end
