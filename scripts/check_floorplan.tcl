@@ -240,13 +240,31 @@ foreach chain $scan_chains {
   set length 0
   set end ""
   while {$net ne "NULL"} {
+    # The next SI may sit behind buffers and inverters that repair put on a
+    # flop's output, so the search walks down through them.
     set inputs {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend inputs $iterm
+    set outlet $net
+    set frontier [list $net]
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier here]
+      foreach iterm [$here getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend inputs $iterm
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+          if {$next ne "NULL"} {
+            lappend frontier $next
+            foreach bterm [$next getBTerms] {
+              if {[$bterm getName] eq $scan_out} {
+                set outlet $next
+              }
+            }
+          }
+        }
       }
     }
     if {[llength $inputs] == 0} {
+      set net $outlet
       break
     }
     if {[llength $inputs] > 1} {
