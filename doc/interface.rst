@@ -708,6 +708,14 @@ on the top side. The slice-local ID is ``{bank[3:0], row[7:0]}``.
      - 1
      - revision B: the top can take one retire; not read in revision A
 
+``lk_release`` and ``lk_force`` act only together with ``lk_valid``. A
+forced lookup returns the status from before the force. ``lk_force`` does not
+free an ID that was pushed but not yet written, because that ID is already
+free as seen from outside. A pushed ID enters the slice's table of unwritten
+IDs one edge after ``free_valid``, which relies on the top registering
+``free_id`` before its pool. The top returns one ``free_credit`` with each
+entry write, so at most 8 pushed IDs wait unwritten.
+
 A lookup whose ``lk_valid`` loads the slice's input register at edge n
 samples the SRAM at edge n+1 and loads ``lk_resp_*`` at edge n+2. A write
 loaded at edge n writes the SRAM at edge n+1. The top never sends a write and

@@ -18,9 +18,11 @@ module pxt_free_bank
   input  logic                 clear,
   input  logic [ROWS/16-1:0]   clear_group,
   input  logic [ROWS-1:0]      clear_select,
+  input  logic [ROWS/16-1:0]   lookup_group,
+  input  logic [15:0]          lookup_offset,
   output logic                 candidate_valid,
   output logic [ROW_WIDTH-1:0] candidate_row,
-  output logic [ROWS-1:0]      busy
+  output logic                 lookup_busy
 );
 
   localparam int GROUP_SIZE = 16;
@@ -43,6 +45,8 @@ module pxt_free_bank
   for (genvar row = 0; row < ROWS; row++) begin : candidate_row_decode
     assign candidate_select[row] = candidate_group[row/GROUP_SIZE] & candidate_offset[row%GROUP_SIZE];
   end
+
+  logic [ROWS-1:0] busy;
 
   // Busy words, one clock gate each
   // The push reaches the bits through one AND per word, which keeps the
@@ -76,6 +80,19 @@ module pxt_free_bank
 
     assign busy[group*GROUP_SIZE +: GROUP_SIZE] = word_busy;
   end
+
+  // Busy bit of a looked-up row, picked here so the slice gathers one bit
+  // from each bank instead of a word from the whole bitmap
+  logic [GROUP_SIZE-1:0] lookup_word;
+
+  always_comb begin
+    lookup_word = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      lookup_word |= {GROUP_SIZE{lookup_group[group]}} & busy[group*GROUP_SIZE +: GROUP_SIZE];
+    end
+  end
+
+  assign lookup_busy = |(lookup_word & lookup_offset);
 
   // Search stage 1: lowest group with a free row besides the candidate
   logic [ROWS-1:0]        spare_rows;

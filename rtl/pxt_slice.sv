@@ -206,11 +206,23 @@ module pxt_slice
     assign clear_select[row] = clear_group[row/GROUP_SIZE] & clear_offset[row%GROUP_SIZE];
   end
 
+  // Lookup row decode
+  logic [GROUPS-1:0]     lookup_group;
+  logic [GROUP_SIZE-1:0] lookup_offset;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : lookup_group_decode
+    assign lookup_group[group] = lookup_id[ROW_WIDTH-1:4] == 4'(group);
+  end
+
+  for (genvar offset = 0; offset < GROUP_SIZE; offset++) begin : lookup_offset_decode
+    assign lookup_offset[offset] = lookup_id[3:0] == 4'(offset);
+  end
+
   // Banks
   logic [BANKS-1:0]      lookup_bank;
+  logic [BANKS-1:0]      lookup_busy;
   logic [BANKS-1:0]      read_bank;
   logic [BANKS-1:0]      write_bank;
-  logic [ROWS-1:0]       bank_busy [BANKS];
   logic [WORD_WIDTH-1:0] read_data [BANKS];
   logic [WORD_WIDTH-1:0] write_word;
 
@@ -230,9 +242,11 @@ module pxt_slice
       .clear(clear_bank),
       .clear_group(clear_group),
       .clear_select(clear_select),
+      .lookup_group(lookup_group),
+      .lookup_offset(lookup_offset),
       .candidate_valid(candidate_valid[bank]),
       .candidate_row(candidate_row[bank]),
-      .busy(bank_busy[bank])
+      .lookup_busy(lookup_busy[bank])
     );
 
     // The top keeps writes and lookups apart by bank, so the write only
@@ -270,27 +284,12 @@ module pxt_slice
 
   assign write_word = code_word ^ inject_mask;
 
-  // Lookup, busy word of the row's group
+  // Lookup, pending clear
   // A clear decided for an earlier lookup reaches the bitmap one edge after
   // its register loads, so we compare with that register here and again in
   // the read stage. A repeated completion then sees the row as free at once
   // and never clears it a second time after it has been pushed again.
-  logic [GROUPS-1:0]     lookup_group;
-  logic [GROUP_SIZE-1:0] lookup_word;
-  logic                  lookup_clearing;
-
-  for (genvar group = 0; group < GROUPS; group++) begin : lookup_group_decode
-    assign lookup_group[group] = lookup_id[ROW_WIDTH-1:4] == 4'(group);
-  end
-
-  always_comb begin
-    lookup_word = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        lookup_word |= {GROUP_SIZE{lookup_bank[bank] && lookup_group[group]}} & bank_busy[bank][group*GROUP_SIZE +: GROUP_SIZE];
-      end
-    end
-  end
+  logic lookup_clearing;
 
   assign lookup_clearing = clear_valid && (clear_id == lookup_id);
 
@@ -300,7 +299,7 @@ module pxt_slice
   logic                    read_force;
   logic                    read_clearing;
   logic [BANKS-1:0]        read_select;
-  logic [GROUP_SIZE-1:0]   read_word_busy;
+  logic [BANKS-1:0]        read_bank_busy;
   logic [DOMAIN_WIDTH-1:0] read_domain;
   logic                    read_clock;
 
@@ -331,28 +330,25 @@ module pxt_slice
     if (!reset_n) begin
       read_id <= '0;
       read_domain <= '0;
-      read_word_busy <= '0;
+      read_bank_busy <= '0;
     end else begin
       read_id <= lookup_id;
       read_domain <= lookup_domain;
-      read_word_busy <= lookup_word;
+      read_bank_busy <= lookup_busy;
     end
   end
 
   // Read stage, allocation check
   // This logic runs beside the SRAM access and joins the decode only at the
-  // status. The pending table is checked here, one edge after the busy word
-  // was read. An ID entered at that edge was free when its word was read, and
+  // status. The pending table is checked here, one edge after the busy bit
+  // was read. An ID entered at that edge was free when its bit was read, and
   // the top never writes the bank that a lookup reads at the same edge, so
-  // the result is the same as a check one stage earlier.
-  logic [GROUP_SIZE-1:0] read_offset;
-  logic                  still_allocated;
+  // the result is the same as a check one stage earlier. The bank select
+  // carries lk_valid, so a held lk_force or lk_release without a lookup never
+  // frees a row, and a bank beyond BANKS has no select bit at all.
+  logic still_allocated;
 
-  for (genvar offset = 0; offset < GROUP_SIZE; offset++) begin : read_offset_decode
-    assign read_offset[offset] = read_id[3:0] == 4'(offset);
-  end
-
-  assign still_allocated = (|(read_word_busy & read_offset))
+  assign still_allocated = (|(read_bank_busy & read_select))
                         && !read_pending
                         && !read_clearing
                         && !(clear_valid && (clear_id == read_id));
@@ -413,9 +409,7 @@ module pxt_slice
     end
   end
 
-  // Release and force act only with a valid lookup, because the top holds
-  // both flags between lookups.
-  assign frees_row = still_allocated && read_valid && (read_force || (read_release && !read_uncorrectable && !domain_mismatch));
+  assign frees_row = still_allocated && (read_force || (read_release && !read_uncorrectable && !domain_mismatch));
 
   // Response and clear registers
   logic response_clock;
