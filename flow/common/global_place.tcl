@@ -8,4 +8,6 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # Buffers added here need their supply pins joined.
 global_connect
 
+source flow/common/placement_gate.tcl
+
 write_db $::env(OUTPUT_DB)
