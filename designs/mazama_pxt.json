@@ -27,22 +27,70 @@
     "rtl/mazama_pxt.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mazama_pxt_tb",
-    "files": ["model/pxt_model.sv", "tb/mazama_pxt_tb.sv"],
+    "files": [
+      "model/pxt_model.sv",
+      "tb/mazama_pxt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=full",
+      "+test=quota",
+      "+test=regs",
+      "+test=ecc",
+      "+test=completions",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=completions +seed=2",
+      "+test=ecc +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pxt_model.sv",
-  "macros": ["pxt_slice", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "pxt_slice",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mazama_pxt/config.mk", "sdc": ["constraints/mazama_pxt/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mazama_pxt/config.mk",
+    "sdc": [
+      "constraints/mazama_pxt/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

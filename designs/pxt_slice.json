@@ -50,9 +50,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=full",
+      "+test=quota",
+      "+test=regs",
+      "+test=ecc",
+      "+test=completions",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=completions +seed=2",
+      "+test=ecc +seed=2"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pxt_model.sv",

@@ -396,7 +396,10 @@ to where it was charged. Source s is eligible while
 
 Requests from an ineligible source are still proxied while tags last. They
 are charged to the pool, beyond the cap if need be, and counted
-(``REQ_INELIGIBLE``).
+(``REQ_INELIGIBLE``). A request is judged eligible or not by the same counts
+that decide its charge, which hold every allocation and release counted
+before it, and not by the ``src_eligible`` output, which follows those
+counts one edge later.
 
 ``src_eligible`` changes at the second edge after the transfer of a proxied
 request that changes it, and at the seventh edge after the transfer of a

@@ -83,6 +83,7 @@ module mazama_pxt
   logic                                 alloc_valid;
   logic [SOURCE_WIDTH-1:0]              alloc_source;
   logic                                 alloc_pool;
+  logic                                 alloc_eligible;
   logic                                 release_valid;
   logic [SOURCE_WIDTH-1:0]              release_source;
   logic                                 release_pool;
@@ -250,6 +251,7 @@ module mazama_pxt
     .alloc_valid(alloc_valid),
     .alloc_source(alloc_source),
     .alloc_pool(alloc_pool),
+    .alloc_eligible(alloc_eligible),
     .release_valid(release_valid),
     .release_source(release_source),
     .release_pool(release_pool),
@@ -318,7 +320,7 @@ module mazama_pxt
     .table_bubble_request(table_req_bubble_request),
     .table_bubble_grant(table_req_bubble_grant),
     .src_home(src_home),
-    .src_eligible(src_eligible),
+    .quota_alloc_eligible(alloc_eligible),
     .quota_alloc_valid(alloc_valid),
     .quota_alloc_source(alloc_source),
     .quota_alloc_pool(alloc_pool),

@@ -18,6 +18,7 @@ module pxt_quota
   input  logic                    alloc_valid,
   input  logic [SOURCE_WIDTH-1:0] alloc_source,
   output logic                    alloc_pool,
+  output logic                    alloc_eligible,
 
   // release at completion edge 6
   input  logic                    release_valid,
@@ -101,6 +102,7 @@ module pxt_quota
 
   // charge of this allocation
   assign alloc_pool = !reserve_open[alloc_source];
+  assign alloc_eligible = reserve_open[alloc_source] | (cap_open[alloc_source] & pool_open);
 
   // selected source and shared adjust
   assign select_reserve = reserve_headroom[select_source];

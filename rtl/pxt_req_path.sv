@@ -30,7 +30,7 @@ module pxt_req_path
 
   // home domains and eligibility
   input  logic [SOURCES-1:0][DOMAIN_WIDTH-1:0] src_home,
-  input  logic [SOURCES-1:0]                   src_eligible,
+  input  logic                                 quota_alloc_eligible,
 
   // quota charge
   output logic                                 quota_alloc_valid,
@@ -274,7 +274,7 @@ module pxt_req_path
     end else begin
       event_proxied <= proxied;
       event_passed <= input_valid_q & ~proxied;
-      event_ineligible <= proxied & ~src_eligible[input_src];
+      event_ineligible <= proxied & ~quota_alloc_eligible;
       event_notag_stall <= ~pool_tags_available | pool_write_hold;
     end
   end

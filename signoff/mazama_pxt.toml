@@ -3,11 +3,12 @@ design = "designs/mazama_pxt.json"
 
 [vars]
 rev = "a"
+dir = "build"
 
 [files]
-synth = "build/$rev/mazama_pxt/synth.v"
-odb = "build/$rev/mazama_pxt/final.odb"
-gds = "build/$rev/mazama_pxt/final.gds"
+synth = "$dir/mazama_pxt/synth.v"
+odb = "$dir/mazama_pxt/final.odb"
+gds = "$dir/mazama_pxt/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +20,9 @@ sdc = ["constraints/mazama_pxt/shift.sdc"]
 
 [[macro]]
 name = "pxt_slice"
-lef = "build/$rev/pxt_slice/views/pxt_slice.lef"
-gds = "build/$rev/pxt_slice/final.gds"
-lib = { slow = "build/$rev/pxt_slice/views/pxt_slice_slow.lib", fast = "build/$rev/pxt_slice/views/pxt_slice_fast.lib" }
+lef = "$dir/pxt_slice/views/pxt_slice.lef"
+gds = "$dir/pxt_slice/final.gds"
+lib = { slow = "$dir/pxt_slice/views/pxt_slice_slow.lib", fast = "$dir/pxt_slice/views/pxt_slice_fast.lib" }
 report = "build/signoff/pxt_slice/report.json"
 
 [[macro]]

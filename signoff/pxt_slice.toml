@@ -3,11 +3,12 @@ design = "designs/pxt_slice.json"
 
 [vars]
 rev = "a"
+dir = "build"
 
 [files]
-synth = "build/$rev/pxt_slice/synth.v"
-odb = "build/$rev/pxt_slice/final.odb"
-gds = "build/$rev/pxt_slice/final.gds"
+synth = "$dir/pxt_slice/synth.v"
+odb = "$dir/pxt_slice/final.odb"
+gds = "$dir/pxt_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,12 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.519]
 output_ns = [0.0, 0.519]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = "*"
