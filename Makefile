@@ -148,7 +148,7 @@ TOP_INPUTS := flow/common/open.tcl flow/common/asap7.tcl $(TOP_SETTINGS) \
 define top_stage
 $(TOP)/$(1).odb: $(2) $(3) $(4) $(TOP_INPUTS)
 	@mkdir -p $(TOP)/logs
-	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(TOP_SETTINGS) \
+	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP)/logs/times.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(TOP)/logs/$(1).log
 endef
@@ -159,7 +159,7 @@ $(eval $(call top_stage,2_3_tables,$(TOP)/2_2_pins.odb,flow/mazama_pxt/tables.tc
 $(eval $(call top_stage,2_4_tapcell,$(TOP)/2_3_tables.odb,flow/common/tapcell.tcl))
 $(eval $(call top_stage,2_5_pdn,$(TOP)/2_4_tapcell.odb,flow/mazama_pxt/pdn.tcl))
 $(eval $(call top_stage,2_6_scan_swap,$(TOP)/2_5_pdn.odb,flow/common/scan_swap.tcl))
-$(eval $(call top_stage,3_1_global_place,$(TOP)/2_6_scan_swap.odb,flow/common/global_place.tcl))
+$(eval $(call top_stage,3_1_global_place,$(TOP)/2_6_scan_swap.odb,flow/common/global_place.tcl,flow/common/placement_gate.tcl))
 $(eval $(call top_stage,3_2_scan_stitch,$(TOP)/3_1_global_place.odb,flow/mazama_pxt/scan_stitch.tcl))
 $(eval $(call top_stage,3_3_repair_design,$(TOP)/3_2_scan_stitch.odb,flow/common/repair_design.tcl))
 $(eval $(call top_stage,3_4_detail_place,$(TOP)/3_3_repair_design.odb,flow/common/detail_place.tcl))
@@ -172,7 +172,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 $(TOP)/reports/placed.txt: $(TOP)/3_4_detail_place.odb flow/mazama_pxt/report.tcl flow/common/layout_image.py $(TOP_INPUTS)
 	@mkdir -p $(TOP)/reports
-	INPUT_DB=$< REPORT_DIR=$(TOP)/reports SETTINGS=$(TOP_SETTINGS) \
+	INPUT_DB=$< REPORT_DIR=$(TOP)/reports SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  /usr/bin/time -f 'report %e s' -a -o $(TOP)/logs/times.txt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/mazama_pxt/report.tcl 2>&1 | tee $@.log
 	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd layout=$(TOP)/reports/placed.def \

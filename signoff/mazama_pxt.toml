@@ -22,7 +22,7 @@ sdc = ["constraints/mazama_pxt/shift.sdc"]
 name = "pxt_slice"
 lef = "$dir/pxt_slice/views/pxt_slice.lef"
 gds = "$dir/pxt_slice/final.gds"
-lib = { slow = "$dir/pxt_slice/views/pxt_slice_slow.lib", fast = "$dir/pxt_slice/views/pxt_slice_fast.lib" }
+lib = { slow = "$dir/pxt_slice/views/pxt_slice_slow.lib", typical = "$dir/pxt_slice/views/pxt_slice_typical.lib", fast = "$dir/pxt_slice/views/pxt_slice_fast.lib" }
 report = "build/signoff/pxt_slice/report.json"
 
 [[macro]]

@@ -40,6 +40,10 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x64"
 
+# The bench tests the slice where it stands in the top, beside the domain tables.
+[[macro]]
+name = "fakeram7_256x32"
+
 [[allow]]
 what = "unread_input"
 names = ["epoch", "rt_credit"]

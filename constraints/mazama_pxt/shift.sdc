@@ -40,11 +40,14 @@ set_output_delay {*}$core_clock -min 0 [all_outputs]
 # resets
 # rst_n is asynchronous and meets only the first flop of its synchronizer.
 # Its delay to that flop is bounded to one clk period, whatever the clock
-# latency, and it has no hold relation to clk.
+# latency, and it has no hold relation to clk. Without an input delay the
+# port starts no path, and the bound would leave the first stage untimed.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n likewise meets only the first flop of its synchronizer, and is
 # bounded the same way.
+set_input_delay {*}$core_clock 0 [get_ports axi_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

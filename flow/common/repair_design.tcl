@@ -1,4 +1,4 @@
-# Electrical repair after placement: tie fanout, slew, capacitance, fanout
+# Repair after placement: tie fanout, slew, capacitance, fanout, then setup
 
 source flow/common/open.tcl
 
@@ -11,6 +11,9 @@ foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup only. Hold is repaired once the clock tree gives real skew.
+repair_timing -setup -setup_margin 5
 global_connect
 
 write_db $::env(OUTPUT_DB)

@@ -1,0 +1,59 @@
+# Slice abstract and timing model of one corner
+
+source flow/common/asap7.tcl
+source flow/pxt_slice/settings.tcl
+set_thread_count $::env(NUM_CORES)
+
+# One corner a session. With both loaded, write_timing_model gives the
+# fast model the slow clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+if {$corner eq "typical"} {
+  set typical_libs [string map {_SS_ _TT_} $slow_libs]
+}
+define_corners $corner
+foreach lib [concat [set ${corner}_libs] $macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+
+# view constraints
+# The functional SDC without set_driving_cell, because the model would
+# count that cell's delay into every arc. scan_en stays free so that the
+# model keeps the shift arcs.
+set sdc_file [open $signoff_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text {} sdc_text
+set view_sdc $view_dir/pxt_slice_views.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file $sdc_text
+close $sdc_file
+read_sdc $view_sdc
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+set lib_path $view_dir/pxt_slice_$corner.lib
+write_timing_model -library_name pxt_slice_$corner -cell_name pxt_slice $lib_path
+
+# The model lists the supply pins as signal inputs, which synthesis and
+# the timer would take for unconnected inputs. They go, as in the SRAM
+# models of the kit, and the LEF keeps them as supply pins.
+set lib_file [open $lib_path]
+set lib_text [read $lib_file]
+close $lib_file
+set removed [regsub -all {\n\s*pin\("(VDD|VSS)"\) \{[^\}]*\}} $lib_text {} lib_text]
+if {$removed != 2} {
+  error "expected VDD and VSS in $lib_path, found $removed supply pins"
+}
+set lib_file [open $lib_path w]
+puts -nonewline $lib_file $lib_text
+close $lib_file
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/pxt_slice.lef
+}
