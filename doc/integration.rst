@@ -1,0 +1,69 @@
+Mazama-PXT integration notes
+============================
+
+These notes are for the station that places Mazama-PXT beside its header
+pipeline. The ports and registers are defined in the interface document and
+the design in the specification. Here we collect what the surroundings must
+provide and what they can rely on.
+
+Placement and pins
+------------------
+
+The block is a rectangle of about 410 by 199 um with its long side north.
+Every header bus and ``src_eligible`` leave the north edge on M5, west to east
+in the order request, eligibility, completion, with each input bit beside its
+output bit (``req_in_hdr[i]`` beside ``req_out_hdr[i]``). The AXI4-Lite,
+clock, reset and scan pins are on the west edge on M4 and M6. The block routes
+signals on M1 to M7 and carries power on M8 and M9, so the station may route
+over it only above M9.
+
+Clock and AXI clock enable
+--------------------------
+
+``clk`` is the only clock input. The chip's clock controller drives
+``s_axi_aclken`` high in the ``clk`` cycle before each rising edge of the AXI
+clock and low in the other cycles, and must keep it alternating through both
+resets. The block's AXI clock is a gated branch of ``clk``, so the AXI
+master must run on a clock derived from ``clk`` with the same phase.
+
+Resets
+------
+
+``rst_n`` must be held low for at least 8 ``clk`` edges and ``axi_rst_n`` for
+at least 4 AXI clock edges. Both may be asserted and released asynchronously.
+Completions for requests taken before a core reset must never reach
+``cpl_in`` after it, because the reset frees their tags. The fabric must
+therefore drain or discard the station's outstanding non-posted requests
+before it releases ``rst_n``.
+
+Software rules
+--------------
+
+* Every domain table entry that traffic can name must be written before
+  that traffic starts. The table is not reset.
+* A domain's proxy Requester ID may change only when the domain has no
+  proxied traffic outstanding, and no requester inside a domain may use that
+  domain's proxy Requester ID.
+* The ingress arbiters take 4 cycles from ``src_eligible`` to the request at
+  ``req_in``. With that latency, the limits must satisfy
+  ``sum(R) + P + 32 * 6 <= 10,240 - (poisoned tags)``. The reset values meet
+  it with 64 tags to spare.
+* ``POISON_FREE`` may name only a poisoned tag, and only once no completion
+  can still name it.
+
+Power
+-----
+
+Analysis assumes bumps on a 50 um pitch for each rail, each a 16 um pad over
+the M9 straps. Static drop is shared as 2.5% for the top and 0.5% for each
+slice. The SRAMs are taken at 3 mW for each 256x64 macro and 1.5 mW for each
+256x32 macro.
+
+Scan
+----
+
+There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3
+run through slices 0 to 3 and chains 4 to 7 through the top's own flops. Each
+stage of a chain inverts, because the kit's scan flops have only an inverted
+output. ``scan_en`` is 0 in functional operation and 1 while shifting, at
+10 ns.
