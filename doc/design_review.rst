@@ -7,12 +7,15 @@ plan step by step (pin and area counts against the floorplan, timing budgets
 across the boundaries, clock and power plans, and the design's own hazards),
 recomputed its budgets and kept only faults that a case could show. The first
 review found the 13 faults in rows 1 to 13, and the plan was fixed. A second
-reading of the fixed plan found the six cases in rows 14 to 19.
+reading of the fixed plan found the six cases in rows 14 to 19. The two
+Murphi models described in the specification, section Protocol models, found
+the cases in rows 20 and 21.
 
 A fault is high when it gives wrong data, loses a header or leaks a tag in
 normal operation, or misses a target. It is medium when it needs a limit case
-or costs area, timing or throughput. The tests and runs named below do not
-exist yet and are all planned. The fixes are described in the specification.
+or costs area, timing or throughput. A bench run is named by its test (bench
+run test=stalls) and a model run by its name in ``make model``. Runs marked
+planned do not exist yet. The fixes are described in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ exist yet and are all planned. The fixes are described in the specification.
        Length, with Length 0 read as 1,024 DW and Byte Count 0 as 4,096
        bytes.
      - bench run test=completions, with split, partial, zero-length, Length 0
-       and Byte Count 0 completions (planned)
+       and Byte Count 0 completions
    * - 2
      - A 512-byte read returns as eight completions. The first finds a
        double-bit error and the tag was freed, a new request took it, and
@@ -45,7 +48,7 @@ exist yet and are all planned. The fixes are described in the specification.
        ``POISON_FREE`` and returns the count of the source found after
        draining.
      - bench run test=ecc, with a double-bit error on a split read followed
-       by more completions and new allocations (planned)
+       by more completions and new allocations
    * - 3
      - ``cpl_out_ready`` stays low for several cycles while a completion
        arrives in each cycle. The lookup stages could not hold, because the
@@ -56,7 +59,6 @@ exist yet and are all planned. The fixes are described in the specification.
        an output queue (4 entries for requests, 8 for completions), and the
        registered input ready is given only against free queue space.
      - bench run test=stalls, with random and long stalls on both outputs
-       (planned)
    * - 4
      - Counting each register through the slice input register, the SRAM, a
        slice output register and one more top-side register gave 8 or 9
@@ -66,8 +68,8 @@ exist yet and are all planned. The fixes are described in the specification.
      - The bank multiplexer and the SEC-DED decode share one stage (about 780
        of 943 ps, estimate), and the slice output feeds the restore stage
        directly. A completion takes 7 edges and a request 3.
-     - latency checked on each header in every bench run (planned), and the
-       placed slack of completion edge 5 in the first slice flow run
+     - latency checked on each header in every bench run, and the placed
+       slack of completion edge 5 in the first slice flow run
        (planned)
    * - 5
      - Software changes domain 5's proxy Requester ID. The request copy was
@@ -80,7 +82,7 @@ exist yet and are all planned. The fixes are described in the specification.
        it has no proxied traffic outstanding.
      - bench run test=regs, with table writes under traffic and read-back of
        both copies, and bench run test=resets, with a reset in each cycle of
-       a table write (planned)
+       a table write
    * - 6
      - In revision B four slices find old rows in one cycle while lookups and
        traffic fill the result ports and the completion queue. A retire that
@@ -95,10 +97,11 @@ exist yet and are all planned. The fixes are described in the specification.
      - revision B bench run test=timeout, with many entries timing out under
        full completion traffic (planned)
    * - 7
-     - The SRAMs alone draw 99 mW, most of it over the slice row. Scaled from
-       a stock block of the kit (2.7% at 1.6 W/mm2), bumps taken as single
-       points 50 um apart gave about 3.3% at the top before logic power,
-       against a first top share of 2.0%.
+     - With eight banks a slice the SRAMs alone drew 99 mW (123 mW with ten),
+       most of it over the slice row. Scaled from a stock block of the kit
+       (2.7% at 1.6 W/mm2), bumps taken as single points 50 um apart gave
+       about 3.3% at the top before logic power, against a first top share
+       of 2.0%.
      - high
      - The 3% limit is divided as 2.5% for the top and 0.5% for a slice. Each
        bump is modelled as a 16 um pad over the M9 straps, 50 um apart for
@@ -115,8 +118,9 @@ exist yet and are all planned. The fixes are described in the specification.
        of it returns not allocated (the quarantine is lengthened in row 16).
        For a core reset the specification states the integration rule that
        completions of earlier requests must not arrive after it.
-     - revision B bench run test=timeout (planned), and bench run
-       test=resets with a fabric model that keeps the rule (planned)
+     - message model run lifecycle, bench run test=resets, whose fabric model
+       drops every completion still owed when a core reset arrives, and
+       revision B bench run test=timeout (planned)
    * - 9
      - With request A in stage 1 and B in stage 0, a ``req_out`` stall held
        the stages, but the table SRAM sampled B's address and A was stamped
@@ -125,7 +129,7 @@ exist yet and are all planned. The fixes are described in the specification.
      - medium
      - No stage holds (row 3), and a table access takes a bubble.
      - bench run test=stalls, with mixed destination domains and each
-       stamped ID checked (planned)
+       stamped ID checked
    * - 10
      - A source takes its last capped tag and its eligibility falls a cycle
        later, but the requests already granted by the arbiters still arrive.
@@ -137,7 +141,7 @@ exist yet and are all planned. The fixes are described in the specification.
        32 x 6 within the table less its poisoned tags. Row 18 changes where
        eligibility falls.
      - bench run test=quota, with every source at its reserve and cap and the
-       arbiter latency modelled (planned)
+       arbiter latency modelled
    * - 11
      - Source 3 has R = 16 with ten tags charged to its reserve, and software
        writes R = 4. Releases then refunded the pool for tags it never
@@ -149,7 +153,6 @@ exist yet and are all planned. The fixes are described in the specification.
        home domains are on ``clk`` and only the core reset resets them.
      - bench run test=quota, with limit and pool-size writes under traffic,
        and bench run test=resets, with an AXI reset alone in mid-traffic
-       (planned)
    * - 12
      - With ``clk_axi`` on its own port the tree builder built each clock
        alone. The ``clk`` tree follows the slice insertion delay of about
@@ -163,7 +166,7 @@ exist yet and are all planned. The fixes are described in the specification.
        alternates.
      - skew between the ``clk_axi`` branch and the ``clk`` registers and the
        hold buffer count in the first clock tree run (planned), and the
-       assertion in every bench run (planned)
+       assertion in every bench run
    * - 13
      - Two rows of four 16.72 um SRAMs in a 90 um slice leave two channels of
        11.56 um. Rows shorter than 14 um beside a macro get no taps, and each
@@ -172,8 +175,8 @@ exist yet and are all planned. The fixes are described in the specification.
      - Each channel is at least 14 um unless a tapcell trial shows shorter
        rows tapped. The slice grew to about 95 by 140 um and the die to about
        420 by 200 um.
-     - tap check and channel widths in the first slice floorplan run, and the
-       floorplan check in CI (planned)
+     - channel widths in the floorplan check of the placed slice (``make
+       slice-check``), and a tap check of the channel rows (planned)
    * - 14
      - A request from domain 1 proxied into domain 2 holds tag T. A stray
        completion from domain 3 with domain 3's proxy Requester ID and tag T
@@ -184,7 +187,6 @@ exist yet and are all planned. The fixes are described in the specification.
        ``lk_dom``. A mismatch returns not allocated, so the completion is
        dropped and counted and the row stays held.
      - bench run test=completions, with completions from the wrong domain
-       (planned)
    * - 15
      - With three slices full, the fourth slice's 4-deep FIFO could not
        cover its credit loop and supply an ID in each cycle. When its only
@@ -196,8 +198,8 @@ exist yet and are all planned. The fixes are described in the specification.
        blocked write goes into a two-entry deferral buffer, and both input
        readies are low while it is not empty, which bounds the buffer at two
        and empties it within four cycles.
-     - cycle-by-cycle model of the slice and pool pipeline in make model
-       (planned), and bench run test=full (planned)
+     - pipeline model runs pipeline_banks and pipeline_slices, and bench run
+       test=full
    * - 16
      - In revision B a retired row freed on the scanner's next pass can be
        taken by a new request a few thousand cycles after the abort. A
@@ -207,7 +209,8 @@ exist yet and are all planned. The fixes are described in the specification.
      - A retired row is freed only when its retire epoch is 8 intervals old,
        and the interval is chosen so that the fabric delivers no completion
        later than that.
-     - revision B bench run test=timeout and the message model (planned)
+     - message model run lifecycle, and revision B bench run test=timeout
+       (planned)
    * - 17
      - In revision B a completion arrives after the retired-flag write and
        cancels the retire. The completion is dropped because the entry is
@@ -216,7 +219,8 @@ exist yet and are all planned. The fixes are described in the specification.
      - A lookup may cancel a retire only before the retired-flag write is
        sent. After that the completion is dropped and the abort is always
        sent.
-     - message model and revision B bench run test=timeout (planned)
+     - message model run lifecycle, and revision B bench run test=timeout
+       (planned)
    * - 18
      - Eligibility fell while 6 of headroom were left. With the common pool
        full, a source with R = 4 was never granted, and each source lost the
@@ -226,7 +230,7 @@ exist yet and are all planned. The fixes are described in the specification.
        requests already granted, and the 32 x 6 entries that the
        configuration rule keeps free cover them.
      - bench run test=quota, with the pool full and ``src_eligible`` checked
-       in each cycle against the model (planned)
+       in each cycle against the model
    * - 19
      - In revision B the source's count was released when the abort was
        sent. The source then took new tags while its retired rows were still
@@ -235,4 +239,25 @@ exist yet and are all planned. The fixes are described in the specification.
      - medium
      - The count is released when the row is freed, which the slice reports
        on the lookup-result port with a status of its own.
-     - revision B bench run test=timeout (planned)
+     - message model run lifecycle, and revision B bench run test=timeout
+       (planned)
+   * - 20
+     - One slice supplies every ID and a write is deferred because the lookup
+       at its edge reads its bank. The two completions already taken in name
+       the same bank, so the write waits three cycles. The specification said
+       that a deferred write issues in the next cycle.
+     - medium
+     - None needed. The wait is bounded because ``cpl_in_ready`` falls at the
+       deferral, and the specification now states three cycles.
+     - pipeline model runs pipeline_banks and pipeline_slices, and bench run
+       test=full, which forces deferrals
+   * - 21
+     - The quota rule does not keep ``req_in_ready`` from falling for want of
+       a tag. Run pipeline_quota finds a stall with tags to spare at 1 slice
+       of 2 banks and 2 rows, and runs by hand at 3 and 4 rows find it too.
+       The ready waits for two tags ready in the pool FIFOs, and a freed tag
+       takes several cycles to come back through the slice's search.
+     - medium
+     - Open. The cause is not yet pinned down and no fix is made, so ``make
+       model`` fails on this run.
+     - pipeline model run pipeline_quota

@@ -412,7 +412,9 @@ after its eligibility falls. Software must keep
 
 ``sum(R) + P + 32 * 6 <= 10,240 - (poisoned tags)``
 
-Within that rule ``req_in_ready`` never falls for want of a tag.
+Within that rule ``req_in_ready`` is meant never to fall for want of a tag.
+The pipeline model still finds such a stall, which is an open point of the
+review table.
 
 Registers
 ---------

@@ -20,9 +20,9 @@ about 120,000 placed cells. With the ten banks that the trial netlist set,
 it holds 42 SRAMs. The ports, registers, header fields,
 latency, quota rule, colliding requests and resets are defined in the
 interface document, and this document does not repeat its tables. Here we
-explain how the inside works and where the sizes come from. The trial netlist
-has not been made yet and the RTL is not frozen, so several figures below are
-estimates and are marked as such.
+explain how the inside works and where the sizes come from. The RTL is not
+frozen and no layout is final, so several figures below are estimates and are
+marked as such.
 
 Units
 -----
@@ -519,23 +519,31 @@ to the top with ``free_valid`` and ``free_id``. The slice holds 8 credits
 after reset, spends one on each push and gets one back with each
 ``free_credit`` pulse. The search must push one ID per cycle while it has
 credits and two or more banks have free rows, and consecutive pushes then come
-from different banks. A pipelined search must not push a row twice. The
-busy bit is cleared by a lookup with ``lk_release`` that hits, or by
-``lk_force``.
+from different banks. The search has two stages. Stage 1 picks a bank and
+stage 2 picks a free row in it and sets its busy bit. Stage 1 skips the bank
+that stage 2 holds, so that no row is pushed twice. The busy bit is cleared by
+a lookup with ``lk_release`` that hits, or by ``lk_force``.
 
 Between the push and the arrival of its write, a row is busy but its SRAM word
 still holds an old entry. The slice therefore keeps these IDs in a small table
-and answers a lookup of one of them with status 2. The table needs about 12
-places: 8 for the IDs that the pool can hold, one for the top's write
-register, two for the deferral buffer and one for the slice input register.
+and answers a lookup of one of them with status 2. A lookup tests the busy bit
+and this table in its decode cycle, and an ID leaves the table at the edge at
+which the SRAM writes its entry. Clearing it earlier would let a lookup take
+the old word for a hit, and clearing it later would drop a completion whose
+entry is already written. A credit comes back only with the entry write (see
+below), so at most 8 pushed IDs wait unwritten, in the pool FIFO, a write
+register, the deferral buffer or the slice input register. The table has 12
+places.
 
 Pool and conflicts
 ~~~~~~~~~~~~~~~~~~
 
 ``pxt_id_pool`` keeps one FIFO of free IDs for each slice, 8 deep
 (``FREE_FIFO_DEPTH``). The slices fill them on credit and cannot overflow
-them, and each ID taken sends one credit back to its slice. For each
-allocation the pool takes a FIFO head, rotating among the slices, whose
+them. A slice's credit comes back with each entry write, on the same flop as
+``wr_valid``, and not when the ID is popped, so a deferred write returns its
+credit only when it leaves the buffer. For each allocation the pool takes a
+FIFO head, rotating among the slices, whose
 (slice, bank) differs from the lookup that is loaded at the same edge as the
 write, and whose slice is not taking a deferred write at that edge. The lookup
 is known one cycle ahead from the tag in completion stage 1. The pool treats
@@ -548,7 +556,10 @@ are blocked only when a single FIFO holds IDs, which happens when the other
 slices are full, or while a deferred write is leaving. If all heads are
 blocked, the allocation still takes the head of that FIFO, and its write goes
 into a deferral buffer of two entries. Writes leave the buffer oldest first at
-the first edge at which their bank is not being looked up.
+the first edge at which their bank is not being looked up. This can take up
+to three cycles and not just one, because the two completions already taken
+in may name the same bank as the lookup that caused the deferral. Nothing
+later can, since ``cpl_in_ready`` is low from the deferral on.
 
 While the buffer holds a write, ``cpl_in_ready`` and ``req_in_ready`` are
 both low. They fall at the edge at which the write is deferred, so at most
@@ -563,9 +574,10 @@ overtake its write, because ``cpl_in_ready`` is low until the write has left.
 ``req_in_ready`` is also low while fewer than two IDs are ready in all the
 FIFOs together. Because the ready is registered, one ID is needed for the
 request in stage 0 and one for a request that may transfer at the next edge.
-A FIFO of 8 lets one slice supply an ID in each cycle, which matters when
-the other three slices are full. The depth is derived under `Sizes and
-margins`_.
+This holds after a core reset too, so requests wait until the slices have
+pushed two IDs into the pool. A FIFO of 8 lets one slice supply an ID in each
+cycle, which matters when the other three slices are full. The depth is
+derived under `Sizes and margins`_.
 
 Quota and eligibility
 ---------------------
@@ -583,9 +595,13 @@ eligibility flop of a source is loaded from the registered headrooms:
 
 An allocation is counted at request edge 1, charged to the reserve while its
 headroom is positive and otherwise to the pool, and the charge goes into the
-entry's pool bit. A release is counted at completion edge 6 by that pool bit.
-Both can happen for one source in one cycle, and the eligibility flop shows
-both one edge later. Limits, the pool size and the home domains are
+entry's pool bit. A request whose source these headrooms show as ineligible
+is counted in ``REQ_INELIGIBLE``. The headrooms hold every allocation and
+release counted before the request, while ``src_eligible`` shows them one edge
+later, so the counter follows the charge and not the output. A release is
+counted at completion edge 6 by that pool bit, after the slice has freed the
+row. Both can happen for one source in one cycle, and the eligibility flop
+shows both one edge later. Limits, the pool size and the home domains are
 registers in ``pxt_regs`` on ``clk``, and only the core reset resets them. A
 limit write changes the headroom by the difference between the new and the
 old limit. For example, if source 3 has R = 16 with 10 tags charged to its
@@ -603,9 +619,12 @@ interface document:
 ``sum(R) + P + 32 * 6 <= 10,240 - (poisoned tags)``
 
 With the reset values this is 4,096 + 5,888 + 192 = 10,176, which leaves room
-for 64 poisoned tags. Within the rule ``req_in_ready`` never falls for want of
-an ID. This matters because posted requests must be able to pass a stalled
-non-posted request in the header pipeline.
+for 64 poisoned tags. The rule is meant to keep ``req_in_ready`` from ever
+falling for want of an ID, because posted requests must be able to pass a
+stalled non-posted request in the header pipeline. The pipeline model finds
+that it does not yet do so (the design review, row 21). The ready needs two
+IDs in the FIFOs, and a freed row takes several cycles to come back through
+the slice's search, but the cause is not yet pinned down.
 
 Eligibility falls at zero headroom and not earlier. If it fell while 6 were
 still left, a source with R = 4 could never use its reserve once the common
@@ -831,35 +850,43 @@ completion is dropped.
 
 The slice holds one retire at a time and sends it on the lookup-result port,
 with ``lk_resp_retire`` set, when it holds an ``rt_credit`` and the port is
-free. The top queues one retire per slice. It sends a Completer Abort to the
+free. The retire goes behind every lookup result that the slice produced
+before it, so an abort never overtakes a completion of the same request. The
+top queues one retire per slice. It sends a Completer Abort to the
 original requester through the completion output queue (Cpl, status CA, Byte
 Count 4, Lower Address 0, Requester ID, Tag, TC and Attr from the entry). The
 abort uses a cycle in which no completion was taken in, which keeps the queue
 depth unchanged. When a retire has waited too long for such a cycle,
 ``cpl_in`` is stalled for one cycle to make one.
 
-Three rules keep this safe.
+Four rules keep this safe.
 
 * Quarantine. A retired row is freed only when its retire epoch is 8 intervals
   old. Freeing it on the scanner's next pass, which can come a few thousand
   cycles later, would let a completion that is late by little more than the
-  timeout reach the tag's next owner. A completion later than 8 intervals
-  after the retire can still do so. The interval must therefore be at least
-  one eighth of the longest completion delay that the fabric allows.
-* Retire and lookup. A lookup may cancel a pending retire only before the
-  retired-flag write has been sent to the SRAM. After that the completion is
-  dropped and the abort is always sent. Cancelling later would drop both the
-  completion and the abort, and the requester would get no reply.
+  timeout reach the tag's next owner. A row is freed 10 epoch ticks after its
+  request at the earliest, so a completion must reach ``cpl_in`` within 9
+  ticks of its request. The interval must therefore be at least one ninth of
+  the longest completion delay that the fabric allows.
+* Retire and lookup. Only a lookup that hits may cancel a pending retire, and
+  only before the retired-flag write has been sent to the SRAM. A lookup that
+  returns status 2, such as a completion from the wrong domain, leaves the
+  retire pending. After the write the completion is dropped and the abort is
+  always sent. Cancelling later would drop both the completion and the abort,
+  and the requester would get no reply.
 * Release on free. The source's count is released when the row is freed, not
   when the abort is sent. The slice reports the free on the lookup-result
   port with a status of its own. Releasing at the abort would let a source
   take new tags while its retired rows still fill the table, and the
   configuration rule would no longer hold.
+* Poisoned rows. The scanner skips uncorrectable rows, so a poisoned tag is
+  never retired and stays held until ``POISON_FREE``. Software writes
+  ``POISON_FREE`` only once no completion can still name the tag, because a
+  completion that arrives after the free could reach the tag's next owner.
 
 Epoch ages are taken modulo 16, so the scanner must visit each row at least
 once per interval to see every age before it wraps. The smallest interval is
-set with revision B from the scanner's pass time. What the scanner does with a
-poisoned row is also to be fixed with revision B.
+set with revision B from the scanner's pass time.
 
 Sizes and margins
 -----------------
@@ -916,7 +943,7 @@ output register. The estimate below is at the slow corner.
      - 240
    * - wire from the lower SRAM row to the decoder
      - 50
-   * - 8-to-1 bank multiplexer
+   * - 10-to-1 bank multiplexer
      - 70
    * - SEC-DED syndrome, correction and status
      - 340
@@ -998,13 +1025,15 @@ falls, and nothing already taken in is lost.
 ID FIFO depth
 ~~~~~~~~~~~~~
 
-An ID taken at edge n sends a credit that reaches the slice input register at
-edge n + 2. A slice that already has a row found pushes at edge n + 3, the
-top registers the ID at edge n + 4 and puts it in the FIFO at edge n + 5, so
-it can be taken at edge n + 6. One slice can supply an ID in each cycle when
-its FIFO covers this loop of about 6 edges. The depth of 8 leaves two edges
-for the slice's search pipeline. The loop is an estimate until the slice RTL
-is timed.
+The credit of an ID rides on its entry write. An ID taken at edge n loads the
+write register at the same edge, and its credit reaches the slice input
+register at edge n + 1. The slice's credit flag rises at edge n + 2, a slice
+that already has a row found pushes at edge n + 3, and the ID enters the FIFO
+at edge n + 4, so it can be taken at edge n + 5. One slice can supply an ID in
+each cycle when its FIFO covers this loop of 5 edges, and the depth of 8
+leaves three edges for the slice's search pipeline. A deferred write holds its
+credit back for up to three more cycles, but both readies are low for that
+time, and the pool serves at most one more request meanwhile.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1025,15 +1054,131 @@ under it, which spreads its current better than a single point would. If the
 first analysis is over the top's share, the pitch over the slice row tightens
 to 40 um. The integration notes state this bump assumption.
 
+Protocol models
+---------------
+
+Two Murphi models check the ID life cycle for every order of events, at sizes
+far below the block's. ``make model`` checks them with rumur on two threads,
+and a run passes only when rumur reports no error within 300 s.
+
+The message model (``pxt_lifecycle.m``) follows each tag through take, entry
+write, request, split completions, release, poisoning, ``POISON_FREE``, stray
+completions, the revision B retire and quarantine, and the core reset. It has
+2 tags, 2 sources and 2 domains, with one request outstanding per source. It
+does not model cycles.
+
+The pipeline model (``pxt_pipeline.m``) fires one rule per edge of ``clk``. It
+holds the free-ID FIFOs and their credits, the pool's choice of a head against
+the lookup's bank, the deferral buffer, the table of pushed IDs not yet
+written, the busy bitmap with its two-stage search, and single-ported banks.
+It leaves out revision B, resets, poisoning and ``POISON_FREE``, output
+stalls, domain-table bubbles, more than one source, and tags whose bank is
+``BANKS`` or more. Its FIFOs are 4 deep (2 in run pipeline_slices) rather
+than 8. It returns a slice's credit when the ID is popped, which matches the
+RTL except for a deferred write, whose credit the RTL holds back until the
+write leaves. A request that waits at ``req_in`` for want of a tag is an
+error unless the run allows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and size
+     - states
+     - time
+     - result
+   * - lifecycle
+     - message, 2 tags, 2 sources, 2 domains
+     - 4,047,780
+     - 166 s
+     - no error
+   * - pipeline_banks
+     - pipeline, 1 slice of 2 banks and 2 rows, stall for a tag allowed
+     - 1,970,449
+     - 113 s
+     - no error
+   * - pipeline_slices
+     - pipeline, 2 slices of 2 banks and 1 row, stall for a tag allowed
+     - 801,189
+     - 51 s
+     - no error
+   * - pipeline_quota
+     - pipeline, 1 slice of 2 banks and 2 rows, stall for a tag an error
+     - under 20,000
+     - under 1 s
+     - fails: ``req_in`` stalled for want of a tag (design review, row 21)
+
+The models forced these decisions, which the sections above describe.
+
+* A lookup tests the busy bit and the table of unwritten IDs in its decode
+  cycle, and an ID leaves that table at the edge of its SRAM write.
+* A deferred write issues at the first edge without a conflict, at most three
+  cycles after it was deferred (design review, row 20).
+* Stage 1 of the free-ID search skips the bank held in stage 2.
+* After a core reset, requests wait until the pool holds two IDs.
+* A release reaches the counts at completion edge 6, after its row is freed.
+* In revision B only a hit cancels a retire, and the retire goes on the
+  lookup-result port behind every earlier lookup result.
+* In revision B software writes ``POISON_FREE`` only once no completion can
+  still name the tag, and the scanner skips uncorrectable rows.
+* In revision B a completion must reach ``cpl_in`` within 9 epoch ticks of its
+  request.
+
 Verification
 ------------
 
-The reference model, the top-level bench and two Murphi models of the ID life
-cycle are written from this document and the interface document. None of them
-has been run on the RTL yet. The bench runs and the flow runs that cover each
-case of the design review are listed in the design review table. The bench run
-test=workload is to measure the throughput target of 95% accepted cycles on
-each link under uniform random traffic with both outputs always ready.
+The top-level bench ``tb/mazama_pxt_tb.sv`` drives both header links, the AXI
+slave and both resets, and a reference model predicts every header, counter
+and register. In every run the bench checks each header that leaves against
+the model, the latency of each header against the limits of the interface
+document, ``src_eligible`` in each cycle, and that ``s_axi_aclken``
+alternates. A run is chosen with ``+test=`` and ``+seed=``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - seeds
+     - contents
+   * - workload
+     - 1
+     - random traffic over 12 domains with both outputs always ready,
+       accepted cycles measured over 8,000 edges against the 95% target
+   * - stalls
+     - 1, 2
+     - random and long stalls on both outputs, split reads, Completer ID
+       changes under traffic
+   * - full
+     - 1
+     - the table filled to its last tag with one tag poisoned, then one slice
+       at a time turned over while the other three stay full, which forces
+       deferred writes, then a second fill
+   * - quota
+     - 1
+     - every source at its reserve and cap with sum(R) + P + 32 x 6 equal to
+       the table, reserves cut below what sources hold, limit and pool-size
+       writes under traffic
+   * - regs
+     - 1
+     - reset values over the map, writes with random strobes and read-back,
+       domain-table writes under traffic, a write and a read offered together
+   * - ecc
+     - 1, 2
+     - a single-bit error at every word position in every slice, double-bit
+       errors on split reads, ``POISON_FREE`` in each of its forms
+   * - completions
+     - 1, 2
+     - the end-of-request rule at its limits, tags in the pool or never given
+       out, banks of 10 or more, completions from the wrong domain, duplicates
+   * - resets
+     - 1, 2
+     - each reset alone and both together under traffic, and a reset in each
+       cycle of a domain-table write and read
+
+All twelve runs pass under the sign-off command at the current RTL, and the
+workload run takes a header in 100% of cycles on each link. The design review
+table lists which run covers each of its cases, and which flow runs are still
+to come.
 
 Reference documents
 -------------------
