@@ -126,9 +126,7 @@ module mazama_pxt
   logic [TAG_WIDTH-1:0]                 pool_alloc_tag;
   logic                                 pool_tags_available;
   logic                                 pool_write_hold;
-  logic                                 pool_lookup_valid;
-  logic [SLICE_WIDTH-1:0]               pool_lookup_slice;
-  logic [BANK_WIDTH-1:0]                pool_lookup_bank;
+  logic [SLICES-1:0][BANKS-1:0]         pool_lookup_bank;
 
   // status events
   logic                                 event_req_proxied;
@@ -362,8 +360,6 @@ module mazama_pxt
     .poison_tag(poison_tag),
     .poison_done(poison_done),
     .pool_write_hold(pool_write_hold),
-    .pool_lookup_valid(pool_lookup_valid),
-    .pool_lookup_slice(pool_lookup_slice),
     .pool_lookup_bank(pool_lookup_bank),
     .lk_valid(lk_valid),
     .lk_id(lk_id),
@@ -397,8 +393,6 @@ module mazama_pxt
     .alloc_entry(pool_alloc_entry),
     .alloc_inject(pool_alloc_inject),
     .alloc_tag(pool_alloc_tag),
-    .lookup_valid(pool_lookup_valid),
-    .lookup_slice(pool_lookup_slice),
     .lookup_bank(pool_lookup_bank),
     .tags_available(pool_tags_available),
     .write_hold(pool_write_hold),

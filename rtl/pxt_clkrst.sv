@@ -20,8 +20,6 @@ module pxt_clkrst
   output logic [SLICES-1:0] slice_rst_n
 );
 
-  logic [SLICES-1:0] slice_stage;
-
   // AXI clock branch
   pxt_clock_gate u_axi_gate (
     .clk(clk),
@@ -53,16 +51,26 @@ module pxt_clkrst
 
   // slice reset pipelines
   // Each slice gets its own pair of flops so that the second one can be
-  // placed at the slice edge. The pairs are logically identical and must not
-  // be merged.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      slice_stage <= '0;
-      slice_rst_n <= '0;
-    end else begin
-      slice_stage <= '1;
-      slice_rst_n <= slice_stage;
+  // placed at the slice edge. The pairs are logically identical, so the
+  // process carries keep, which stops flat synthesis from merging them. Keep
+  // on the variables alone does not, because yosys still merges the flops
+  // behind them.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
+    logic stage_q;
+    logic reset_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        stage_q <= 1'b0;
+        reset_q <= 1'b0;
+      end else begin
+        stage_q <= 1'b1;
+        reset_q <= stage_q;
+      end
     end
+
+    assign slice_rst_n[slice] = reset_q;
   end
 
 endmodule

@@ -34,9 +34,7 @@ module pxt_cpl_path
 
   // ID pool
   input  logic                                  pool_write_hold,
-  output logic                                  pool_lookup_valid,
-  output logic [SLICE_WIDTH-1:0]                pool_lookup_slice,
-  output logic [BANK_WIDTH-1:0]                 pool_lookup_bank,
+  output logic [SLICES-1:0][BANKS-1:0]          pool_lookup_bank,
 
   // slice lookups and results
   output logic [SLICES-1:0]                     lk_valid,
@@ -93,6 +91,9 @@ module pxt_cpl_path
   logic [HDR_WIDTH-1:0]        input_hdr;
   logic [DOMAIN_WIDTH-1:0]     input_dom;
   logic                        input_is_cpl;
+  logic                        input_pool_lookup;
+  logic [SLICE_WIDTH-1:0]      input_slice;
+  logic [BANK_WIDTH-1:0]       input_bank;
 
   logic [7:0]                  hdr_type;
   logic [9:0]                  hdr_length;
@@ -190,6 +191,30 @@ module pxt_cpl_path
   assign table_lookup_valid = input_valid_q & input_is_cpl;
   assign table_lookup_domain = input_dom;
 
+  // slice and bank of the coming lookup, for the ID pool
+  // This register loads at the same edge as the decode register, one-hot per
+  // slice and bank, so that the pool decides from flops of its own rather
+  // than from a decode at the far end of the strip. Every Cpl or CplD counts
+  // as a lookup, because the requester ID compare comes a stage later. A tag
+  // bank beyond the last sets no bit, since no free ID lies there.
+  assign input_slice = input_hdr[HDR_TAG_LSB + LOCAL_ID_WIDTH +: SLICE_WIDTH];
+  assign input_bank = input_hdr[HDR_TAG_LSB + ROW_WIDTH +: BANK_WIDTH];
+  assign input_pool_lookup = (input_valid_q & input_is_cpl) | input_force_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_lookup_bank <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          pool_lookup_bank[slice][bank] <= input_pool_lookup
+                                         & (input_slice == SLICE_WIDTH'(slice))
+                                         & (input_bank == BANK_WIDTH'(bank));
+        end
+      end
+    end
+  end
+
   // edge 1: end of request, with Length 0 and Byte Count 0 widened to 1,024 DW and 4,096 bytes
   assign hdr_length = input_hdr[HDR_LENGTH_LSB +: 10];
   assign hdr_byte_count = input_hdr[HDR_BYTE_COUNT_LSB +: 12];
@@ -228,12 +253,6 @@ module pxt_cpl_path
   assign decode_tag = decode_hdr[HDR_TAG_LSB +: TAG_WIDTH];
   assign decode_slice = decode_tag[LOCAL_ID_WIDTH +: SLICE_WIDTH];
   assign decode_bank = decode_tag[ROW_WIDTH +: BANK_WIDTH];
-
-  // Every Cpl or CplD here counts as a lookup for the ID pool, because the
-  // requester ID compare ends too late in the cycle to steer its choice.
-  assign pool_lookup_valid = (decode_valid_q & decode_is_cpl) | decode_force_q;
-  assign pool_lookup_slice = decode_slice;
-  assign pool_lookup_bank = decode_bank;
 
   // edge 2: requester ID compare and lookup issue
   assign proxied = decode_valid_q & decode_is_cpl & (decode_hdr[HDR_RID_LSB +: 16] == table_data[15:0]);

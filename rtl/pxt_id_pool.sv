@@ -22,10 +22,8 @@ module pxt_id_pool
   input  logic [7:0]                             alloc_inject,
   output logic [TAG_WIDTH-1:0]                   alloc_tag,
 
-  // lookup register loaded at the same edge as the write registers
-  input  logic                                   lookup_valid,
-  input  logic [SLICE_WIDTH-1:0]                 lookup_slice,
-  input  logic [BANK_WIDTH-1:0]                  lookup_bank,
+  // banks read by the lookup loaded at the same edge as the write registers
+  input  logic [SLICES-1:0][BANKS-1:0]           lookup_bank,
 
   // conditions for the input readies of the next cycle
   output logic                                   tags_available,
@@ -109,11 +107,11 @@ module pxt_id_pool
   // deferred write at the head of the buffer
   assign defer_slice = defer_head[WRITE_WIDTH +: SLICE_WIDTH];
   assign defer_bank = defer_head[ROW_WIDTH +: BANK_WIDTH];
-  assign defer_issue = defer_valid & ~(lookup_valid & (lookup_slice == defer_slice) & (lookup_bank == defer_bank));
+  assign defer_issue = defer_valid & ~lookup_bank[defer_slice][defer_bank];
 
   // heads free of the lookup and of the deferred write's port
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_candidate
-    assign head_blocked[slice] = (lookup_valid & (lookup_slice == SLICE_WIDTH'(slice)) & (lookup_bank == fifo_head[slice][ROW_WIDTH +: BANK_WIDTH]))
+    assign head_blocked[slice] = lookup_bank[slice][fifo_head[slice][ROW_WIDTH +: BANK_WIDTH]]
                                | (defer_issue & (defer_slice == SLICE_WIDTH'(slice)));
     assign candidate[slice] = fifo_valid[slice] & ~head_blocked[slice];
   end

@@ -3,10 +3,11 @@
 // Every source keeps two headroom registers, reserve (R - res_used) and cap
 // (C - pool_used), and the pool keeps one (P - pool_total). There is at most
 // one allocation and one release per cycle, so each is served by one shared
-// read, step and write-back, and limit writes and count returns from the
-// register block are added as a delta to the selected source. The charge of an
-// allocation and the eligibility flops are both decided from the registered
-// headroom, so src_eligible follows a count one edge after it changes.
+// read, step and write-back. Limit writes and count returns from the register
+// block pass through an input register here and are then added as a delta to
+// the selected source. The charge of an allocation and the eligibility flops
+// are both decided from the registered headroom, so src_eligible follows a
+// count one edge after it changes.
 module pxt_quota
   import pxt_pkg::*;
 (
@@ -41,18 +42,25 @@ module pxt_quota
 );
 
   localparam int HEAD_WIDTH = COUNT_WIDTH + 1;
+  localparam int ADJUST_WIDTH = SOURCE_WIDTH + 3 + HEAD_WIDTH;
 
   // limit reset values, as in the register block
   localparam logic [HEAD_WIDTH-1:0] RESERVE_START = HEAD_WIDTH'(pxt_pkg::RESERVE_RESET);
   localparam logic [HEAD_WIDTH-1:0] CAP_START = HEAD_WIDTH'(pxt_pkg::CAP_RESET);
   localparam logic [HEAD_WIDTH-1:0] POOL_START = HEAD_WIDTH'(pxt_pkg::POOL_RESET);
 
+  logic                    adjust_valid_q;
+  logic [ADJUST_WIDTH-1:0] adjust_q;
+  logic [SOURCE_WIDTH-1:0] adjust_source;
+  logic                    adjust_reserve_q;
+  logic                    adjust_cap_q;
+  logic                    adjust_pool_q;
+  logic [HEAD_WIDTH-1:0]   adjust_delta_q;
+
   logic [HEAD_WIDTH-1:0] reserve_headroom [SOURCES];
   logic [HEAD_WIDTH-1:0] cap_headroom [SOURCES];
   logic [SOURCES-1:0]    reserve_open;
   logic [SOURCES-1:0]    cap_open;
-  logic [HEAD_WIDTH-1:0] select_reserve;
-  logic [HEAD_WIDTH-1:0] select_cap;
   logic [HEAD_WIDTH-1:0] adjust_base;
   logic [HEAD_WIDTH-1:0] adjust_sum;
   logic [HEAD_WIDTH-1:0] adjust_up;
@@ -104,13 +112,42 @@ module pxt_quota
   assign alloc_pool = !reserve_open[alloc_source];
   assign alloc_eligible = reserve_open[alloc_source] | (cap_open[alloc_source] & pool_open);
 
-  // selected source and shared adjust
-  assign select_reserve = reserve_headroom[select_source];
-  assign select_cap = cap_headroom[select_source];
-  assign select_reserve_headroom = select_reserve[COUNT_WIDTH-1:0];
-  assign select_cap_headroom = select_cap[COUNT_WIDTH-1:0];
-  assign adjust_base = adjust_reserve ? select_reserve : select_cap;
-  assign adjust_sum = adjust_base + adjust_delta;
+  // adjust input register
+  // The register block sits at the far end of the strip, so its request is
+  // registered here once before it meets the headroom. The register block
+  // holds its response back by the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adjust_valid_q <= 1'b0;
+    end else begin
+      adjust_valid_q <= adjust_valid;
+    end
+  end
+
+  pxt_gated_register #(
+    .WIDTH(ADJUST_WIDTH)
+  ) u_adjust (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(adjust_valid),
+    .d({select_source, adjust_reserve, adjust_cap, adjust_pool, adjust_delta}),
+    .q(adjust_q)
+  );
+
+  assign adjust_source = adjust_q[HEAD_WIDTH + 3 +: SOURCE_WIDTH];
+  assign adjust_reserve_q = adjust_q[HEAD_WIDTH + 2];
+  assign adjust_cap_q = adjust_q[HEAD_WIDTH + 1];
+  assign adjust_pool_q = adjust_q[HEAD_WIDTH];
+  assign adjust_delta_q = adjust_q[HEAD_WIDTH-1:0];
+
+  // register read of the selected source
+  assign select_reserve_headroom = reserve_headroom[select_source][COUNT_WIDTH-1:0];
+  assign select_cap_headroom = cap_headroom[select_source][COUNT_WIDTH-1:0];
+
+  // shared adjust
+  assign adjust_base = adjust_reserve_q ? reserve_headroom[adjust_source] : cap_headroom[adjust_source];
+  assign adjust_sum = adjust_base + adjust_delta_q;
   assign adjust_up = adjust_sum + HEAD_WIDTH'(1);
   assign adjust_down = adjust_sum - HEAD_WIDTH'(1);
 
@@ -123,12 +160,12 @@ module pxt_quota
   // When the allocation or release lands on the register being adjusted, its
   // step starts from the adjusted value. The choice rests on source numbers
   // and flags only, so the late strobes select nothing here.
-  assign alloc_meets_adjust = adjust_valid && alloc_source == select_source;
-  assign release_meets_adjust = adjust_valid && release_source == select_source;
-  assign alloc_reserve_next = (alloc_meets_adjust && adjust_reserve) ? adjust_down : reserve_headroom[alloc_source] - HEAD_WIDTH'(1);
-  assign alloc_cap_next = (alloc_meets_adjust && adjust_cap) ? adjust_down : cap_headroom[alloc_source] - HEAD_WIDTH'(1);
-  assign release_reserve_next = (release_meets_adjust && adjust_reserve) ? adjust_up : reserve_headroom[release_source] + HEAD_WIDTH'(1);
-  assign release_cap_next = (release_meets_adjust && adjust_cap) ? adjust_up : cap_headroom[release_source] + HEAD_WIDTH'(1);
+  assign alloc_meets_adjust = adjust_valid_q && alloc_source == adjust_source;
+  assign release_meets_adjust = adjust_valid_q && release_source == adjust_source;
+  assign alloc_reserve_next = (alloc_meets_adjust && adjust_reserve_q) ? adjust_down : reserve_headroom[alloc_source] - HEAD_WIDTH'(1);
+  assign alloc_cap_next = (alloc_meets_adjust && adjust_cap_q) ? adjust_down : cap_headroom[alloc_source] - HEAD_WIDTH'(1);
+  assign release_reserve_next = (release_meets_adjust && adjust_reserve_q) ? adjust_up : reserve_headroom[release_source] + HEAD_WIDTH'(1);
+  assign release_cap_next = (release_meets_adjust && adjust_cap_q) ? adjust_up : cap_headroom[release_source] + HEAD_WIDTH'(1);
 
   // source headroom
   // A register that is charged and refunded in the same cycle keeps its
@@ -154,10 +191,10 @@ module pxt_quota
 
     assign alloc_hit = alloc_valid && alloc_source == SOURCE_WIDTH'(s);
     assign release_hit = release_valid && release_source == SOURCE_WIDTH'(s);
-    assign adjust_hit = adjust_valid && select_source == SOURCE_WIDTH'(s);
+    assign adjust_hit = adjust_valid_q && adjust_source == SOURCE_WIDTH'(s);
 
     // reserve
-    assign reserve_adjust = !rst_n || (adjust_hit && adjust_reserve);
+    assign reserve_adjust = !rst_n || (adjust_hit && adjust_reserve_q);
     assign reserve_take = rst_n && alloc_hit && reserve_open[s];
     assign reserve_give = rst_n && release_hit && !release_pool;
     assign reserve_enable = reserve_adjust || (reserve_take != reserve_give);
@@ -177,7 +214,7 @@ module pxt_quota
     end
 
     // cap
-    assign cap_adjust = !rst_n || (adjust_hit && adjust_cap);
+    assign cap_adjust = !rst_n || (adjust_hit && adjust_cap_q);
     assign cap_take = rst_n && alloc_hit && !reserve_open[s];
     assign cap_give = rst_n && release_hit && release_pool;
     assign cap_enable = cap_adjust || (cap_take != cap_give);
@@ -205,8 +242,8 @@ module pxt_quota
   // pool headroom
   assign pool_take = alloc_valid && alloc_pool;
   assign pool_give = release_valid && release_pool;
-  assign pool_adjust = adjust_valid && adjust_pool;
-  assign pool_base = pool_adjust ? pool_headroom + adjust_delta : pool_headroom;
+  assign pool_adjust = adjust_valid_q && adjust_pool_q;
+  assign pool_base = pool_adjust ? pool_headroom + adjust_delta_q : pool_headroom;
   assign pool_next = step(pool_base, pool_give, pool_take);
   assign pool_enable = !rst_n || pool_take || pool_give || pool_adjust;
 

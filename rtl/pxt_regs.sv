@@ -140,7 +140,7 @@ module pxt_regs
   logic                          table_read_start;
   logic                          poison_start;
   logic                          plain_start;
-  logic [1:0]                    step;
+  logic [2:0]                    step;
   logic                          step_read;
   logic                          step_used;
   logic                          poison_finish;
@@ -257,17 +257,19 @@ module pxt_regs
   assign poison_finish = poison_valid && poison_done;
   assign table_write_finish = table_write_valid && table_req_write_done && table_cpl_write_done;
   assign table_read_finish = (table_req_read_valid && table_req_read_done) || (table_cpl_read_valid && table_cpl_read_done);
-  assign finish = step[1] || table_write_finish || table_read_finish;
+  assign finish = step[2] || table_write_finish || table_read_finish;
 
-  // Plain accesses end two edges after their start, which lets a limit delta
-  // reach src_eligible before the response. Reads load their data at the
-  // first step, and SRC_USED reads finish the subtraction at the second. A
-  // POISON_FREE runs the same two steps after its lookup.
+  // Plain accesses end three edges after their start. A limit delta passes
+  // the adjust register here and the quota's input register and reaches
+  // src_eligible at the third edge, so the response must not come earlier.
+  // Reads load their data at the first step, and SRC_USED reads finish the
+  // subtraction at the second. A POISON_FREE runs the same three steps after
+  // its lookup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       orphan <= 1'b0;
-      step <= 2'd0;
+      step <= 3'd0;
       step_read <= 1'b0;
       step_used <= 1'b0;
     end else begin
@@ -277,7 +279,7 @@ module pxt_regs
         busy <= 1'b0;
       end
       orphan <= busy && !finish && (orphan || !request_valid);
-      step <= {step[0], plain_start || poison_finish};
+      step <= {step[1:0], plain_start || poison_finish};
       step_read <= plain_start && !request_write;
       step_used <= step_read && used_space;
     end
