@@ -546,7 +546,10 @@ credit only when it leaves the buffer. For each allocation the pool takes a
 FIFO head, rotating among the slices, whose
 (slice, bank) differs from the lookup that is loaded at the same edge as the
 write, and whose slice is not taking a deferred write at that edge. The lookup
-is known one cycle ahead from the tag in completion stage 1. The pool treats
+is known one cycle ahead from the tag in completion stage 1. The completion
+path registers it as a one-hot vector of (slice, bank), 40 bits with ten
+banks, so that the pool, in the middle of the strip, decides from local flops
+and not across the strip from the completion path's tag decode. The pool treats
 each Cpl and CplD in that stage as a lookup, because whether it is proxied is
 known only at edge 2. A forced lookup from ``POISON_FREE`` is treated the same
 way.
@@ -607,7 +610,11 @@ limit write changes the headroom by the difference between the new and the
 old limit. For example, if source 3 has R = 16 with 10 tags charged to its
 reserve and software writes R = 4, the reserve headroom goes from 6 to -6.
 New requests of source 3 are then charged to the pool, and each release of
-one of the 10 reserve tags raises the headroom by one.
+one of the 10 reserve tags raises the headroom by one. The adjustment crosses
+the strip from the register block at the west end, so ``pxt_quota`` registers
+it once on arrival. The register block therefore ends each plain access three
+edges after it starts, which keeps the write response behind the change of
+the headroom and of ``src_eligible``.
 
 The ingress arbiters take L = 4 cycles from ``src_eligible`` to the request at
 ``req_in``, and eligibility falls two edges after the transfer that used the
