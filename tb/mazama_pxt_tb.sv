@@ -1838,6 +1838,140 @@ module mazama_pxt_tb;
     expect_outcome(c, OUTCOME_DROP_POISON, "completion of a poisoned tag");
   endtask
 
+  longint cpl_ready_low_edges = 0;
+
+  // completions in flight only, with requests held back
+  task automatic wait_completions();
+    longint deadline = edge_number + 4000;
+    while (cpl_offer_active || special_completions.size() > 0 || fabric_ready.size() > 0 ||
+           lookup_queue.size() > 0 || cpl_expect.size() > 0) begin
+      if (edge_number > deadline) begin
+        fail("completions did not drain");
+        finish_run();
+      end
+      step(1);
+    end
+    step(4);
+  endtask
+
+  function automatic completion_record stray(bit [13:0] tag, int dom);
+    completion_record c = new();
+    c.hdr = random128();
+    c.hdr[127:120] = chance(50) ? TYPE_CPL : TYPE_CPLD;
+    c.hdr[95:80] = model.domain[dom][15:0];
+    c.hdr[77:64] = tag;
+    c.dom = 8'(dom);
+    return c;
+  endfunction
+
+  function automatic int take_held_item(bit [13:0] tag, ref fabric_item found);
+    foreach (fabric_held[i])
+      if (fabric_held[i].parts[0][77:64] == tag) begin
+        found = fabric_held[i];
+        fabric_held.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Bank fields 10 to 15 against a full table. Each stray is sent once for the domain of every
+  // entry held at its row in the real banks, so a lookup that landed on one of them would hit.
+  task automatic strays_beyond_banks();
+    completion_record c;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int n = 0; n < 18; n++) begin
+        int row = n < 2 ? 255 * n : pick(0, 255);
+        bit [7:0] domains[$];
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bit [13:0] tag = {2'(slice), 4'(bank), 8'(row)};
+          bit seen = 0;
+          foreach (domains[i]) if (domains[i] == model.entry_domain[tag]) seen = 1;
+          if (model.held[tag] && !seen) domains.push_back(model.entry_domain[tag]);
+        end
+        foreach (domains[i]) begin
+          c = stray({2'(slice), 4'(BANKS + (n + i) % (16 - BANKS)), 8'(row)}, domains[i]);
+          special_completions.push_back(c);
+        end
+      end
+    wait_completions();
+    expect_counter(COUNT_CPL_DROP_UNALLOC, model.counter_low[COUNT_CPL_DROP_UNALLOC], "strays beyond the last bank");
+  endtask
+
+  // With the table full, rows of one bank of one slice are freed, so that every ID the pool
+  // holds comes from that bank. Completions to the same bank then meet each allocation and
+  // defer its write. Freed rows are first probed while they wait in the pool, and rows of the
+  // bank eight below are completed while their bank 8 or 9 twins wait. Bursts in a lower bank
+  // mix in strays whose bank field is beyond the table, which must not disturb the writes.
+  task automatic deferral_burst(int slice, int bank, int first_rows, int burst_rows);
+    fabric_item picked[$];
+    fabric_item order[$];
+    fabric_item item;
+    bit [13:0] freed[$];
+    bit [7:0] freed_domain[$];
+    longint low_run = 0;
+    longint deadline;
+    request_enable = 0;
+    for (int i = fabric_held.size() - 1; i >= 0; i--)
+      if (fabric_held[i].parts[0][77:72] == {2'(slice), 4'(bank)} && fabric_held[i].parts.size() == 1) begin
+        picked.push_back(fabric_held[i]);
+        fabric_held.delete(i);
+      end
+    if (picked.size() < first_rows + burst_rows) begin
+      fail($sformatf("bench: slice %0d bank %0d holds only %0d completions", slice, bank, picked.size()));
+      foreach (picked[i]) fabric_held.push_back(picked[i]);
+      return;
+    end
+
+    // open the first rows
+    for (int i = 0; i < first_rows; i++) begin
+      item = picked.pop_front();
+      freed.push_back(item.parts[0][77:64]);
+      freed_domain.push_back(item.dom);
+      fabric_ready.push_back(item);
+    end
+    wait_completions();
+    wait_requests_out();
+    step(8);
+
+    // probe them while they wait in the pool
+    foreach (freed[i])
+      if (!model.held[freed[i]]) special_completions.push_back(stray(freed[i], freed_domain[i]));
+    wait_completions();
+
+    // completions to the bank meet the allocations, with the twins of waiting rows among them
+    foreach (freed[i])
+      if (bank >= 8 && take_held_item({freed[i][13:12], 4'(bank - 8), freed[i][7:0]}, item)) order.push_back(item);
+    for (int i = 0; i < burst_rows; i++) begin
+      bit [13:0] tag;
+      item = picked.pop_front();
+      tag = item.parts[0][77:64];
+      order.push_back(item);
+      if (bank >= 8 && take_held_item({tag[13:12], 4'(bank - 8), tag[7:0]}, item)) order.insert(order.size() - 1, item);
+    end
+    request_enable = 1;
+    request_rate = 100;
+    deadline = edge_number + 4000;
+    while (low_run < 40) begin
+      if (order.size() > 0 && fabric_ready.size() < 2) fabric_ready.push_back(order.pop_front());
+      if (bank < 8 && order.size() > 0 && special_completions.size() == 0 && chance(40)) begin
+        int beyond = bank + 8 >= BANKS && chance(50) ? bank + 8 : pick(BANKS, 15);
+        special_completions.push_back(stray({2'(slice), 4'(beyond), 8'(random32())},
+                                            active_domains[pick(0, active_domains.size() - 1)]));
+      end
+      step(1);
+      if (!sample_cpl_in_ready) cpl_ready_low_edges++;
+      if (order.size() == 0 && req_in_valid && !sample_req_in_ready) low_run++;
+      else low_run = 0;
+      if (edge_number > deadline) begin
+        fail($sformatf("table did not fill again after slice %0d bank %0d", slice, bank));
+        break;
+      end
+    end
+    request_enable = 0;
+    foreach (picked[i]) fabric_held.push_back(picked[i]);
+    wait_completions();
+  endtask
+
   task automatic test_full();
     request_record poisoned;
     bit [31:0] data;
@@ -1871,6 +2005,19 @@ module mazama_pxt_tb;
     axi_read(ADDR_COUNTERS + 12'(4 * int'(COUNT_REQ_NOTAG_STALL)), data, 1);
     if (data - stall_before < 290) fail($sformatf("REQ_NOTAG_STALL grew by %0d over a stall of 300 edges", data - stall_before));
     for (int s = 0; s < SOURCES; s += 5) axi_read(ADDR_SRC_USED + 12'(4 * s), data);
+
+    // strays and deferred writes against the full table
+    request_enable = 0;
+    strays_beyond_banks();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      deferral_burst(slice, 8, 16, 48);
+      deferral_burst(slice, 9, 16, 48);
+      deferral_burst(slice, pick(0, 7), 8, 40);
+    end
+    expect_counter(COUNT_CPL_DROP_UNALLOC, model.counter_low[COUNT_CPL_DROP_UNALLOC], "rows probed in the pool");
+    $display("deferral bursts: cpl_in_ready low at %0d edges", cpl_ready_low_edges);
+    request_enable = 1;
+
     // One slice at a time turns over while the other three stay full, so every ID comes
     // from one FIFO and the writes meet lookups in its banks.
     delay_min = 1;
@@ -2070,6 +2217,51 @@ module mazama_pxt_tb;
       axi_read(ADDR_DOMAIN_CPL + 12'(4 * d), data);
       step(pick(0, 40));
     end
+    // table writes and reads back to back, with other registers between them and no gap
+    for (int i = 0; i < 20; i++) begin
+      int d = active_domains[pick(0, active_domains.size() - 1)];
+      int d2 = active_domains[pick(0, active_domains.size() - 1)];
+      int s = pick(0, SOURCES - 1);
+      bit [31:0] value = model.domain[d];
+      axi_transaction batch[$];
+      value[31:16] = 16'(random32());
+      while (!s_axi_aclken) step(1);
+      batch.push_back(axi_write_start((chance(50) ? ADDR_DOMAIN_REQ : ADDR_DOMAIN_CPL) + 12'(4 * d), value, 4'hF, 0));
+      batch.push_back(axi_read_start(ADDR_DOMAIN_CPL + 12'(4 * d)));
+      batch.push_back(axi_read_start(ADDR_DOMAIN_REQ + 12'(4 * d)));
+      case (i % 4)
+        0: batch.push_back(axi_write_start(ADDR_SRC_CAP + 12'(4 * s), pick(100, 1024), 4'hF, 0));
+        1: batch.push_back(axi_write_start(ADDR_DOMAIN_REQ + 12'(4 * d2), random32(), 4'b1110, 0));
+        2: batch.push_back(axi_write_start(12'(pick(12'hC00, 12'hFFC)), random32(), 4'hF, 0));
+        default: batch.push_back(axi_write_start(ADDR_TIMEOUT_INTERVAL, random32(), 4'hF, 0));
+      endcase
+      batch.push_back(axi_read_start(ADDR_DOMAIN_REQ + 12'(4 * d2)));
+      batch.push_back(axi_read_start(ADDR_ID));
+      batch.push_back(axi_read_start(ADDR_DOMAIN_CPL + 12'(4 * d2)));
+      batch.push_back(axi_read_start(ADDR_COUNTERS + 12'(4 * pick(0, COUNTERS - 1))));
+      value[31:16] = 16'(random32());
+      batch.push_back(axi_write_start((chance(50) ? ADDR_DOMAIN_CPL : ADDR_DOMAIN_REQ) + 12'(4 * d), value, 4'hF, 0));
+      batch.push_back(axi_read_start((chance(50) ? ADDR_DOMAIN_CPL : ADDR_DOMAIN_REQ) + 12'(4 * d)));
+      foreach (batch[k]) axi_wait(batch[k]);
+      axi_read(ADDR_DOMAIN_REQ + 12'(4 * d), data);
+      axi_read(ADDR_DOMAIN_CPL + 12'(4 * d), data);
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+    for (int i = 0; i < 12; i++) begin
+      int d = active_domains[pick(0, active_domains.size() - 1)];
+      bit [31:0] value = model.domain[d];
+      axi_transaction batch[$];
+      value[31:16] = 16'(random32());
+      batch.push_back(axi_write_start(ADDR_DOMAIN_CPL + 12'(4 * d), value, 4'hF, 0));
+      batch.push_back(axi_write_start(ADDR_SRC_CAP + 12'(4 * pick(0, SOURCES - 1)), pick(100, 1024), 4'hF, 0));
+      batch.push_back(axi_read_start(ADDR_DOMAIN_REQ + 12'(4 * d)));
+      batch.push_back(axi_read_start(ADDR_POOL_SIZE));
+      batch.push_back(axi_read_start(ADDR_DOMAIN_CPL + 12'(4 * d)));
+      foreach (batch[k]) axi_wait(batch[k]);
+    end
+    bready_percent = 80;
+    rready_percent = 80;
     // a write and a read offered together: the write goes first
     for (int i = 0; i < 8; i++) begin
       int s = pick(0, SOURCES - 1);
@@ -2457,7 +2649,7 @@ module mazama_pxt_tb;
         test_stalls();
       end
       "full": begin
-        edge_limit = 50000;
+        edge_limit = 60000;
         test_full();
       end
       "quota": begin
