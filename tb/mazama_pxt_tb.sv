@@ -1972,6 +1972,55 @@ module mazama_pxt_tb;
     wait_completions();
   endtask
 
+  // With the table full and requests held back, released rows of bank 0 beyond the eight that
+  // the slice can push stay free while their words still hold the old entries. A lookup of a
+  // free row must read its busy bit as clear at every row offset of a group.
+  task automatic probe_free_rows(int slice);
+    fabric_item item;
+    bit [13:0] freed[$];
+    bit [7:0] freed_domain[$];
+    bit [15:0] offsets_taken = 0;
+    longint low_run = 0;
+    longint deadline;
+    request_enable = 0;
+
+    // every row at offset 11 and one row at each other offset
+    for (int i = fabric_held.size() - 1; i >= 0; i--) begin
+      bit [13:0] tag = fabric_held[i].parts[0][77:64];
+      if (tag[13:8] != {2'(slice), 4'd0} || fabric_held[i].parts.size() != 1) continue;
+      if (tag[3:0] != 4'd11 && offsets_taken[tag[3:0]]) continue;
+      offsets_taken[tag[3:0]] = 1;
+      item = fabric_held[i];
+      fabric_held.delete(i);
+      freed.push_back(item.parts[0][77:64]);
+      freed_domain.push_back(item.dom);
+      fabric_ready.push_back(item);
+    end
+    if (offsets_taken != 16'hFFFF) fail($sformatf("bench: slice %0d bank 0 holds offsets %04h only", slice, offsets_taken));
+    wait_completions();
+    step(8);
+
+    foreach (freed[i])
+      if (!model.held[freed[i]]) special_completions.push_back(stray(freed[i], freed_domain[i]));
+    wait_completions();
+
+    // fill the table again
+    request_enable = 1;
+    request_rate = 100;
+    deadline = edge_number + 3000;
+    while (low_run < 40) begin
+      step(1);
+      if (req_in_valid && !sample_req_in_ready) low_run++;
+      else low_run = 0;
+      if (edge_number > deadline) begin
+        fail($sformatf("table did not fill again after the probe of slice %0d", slice));
+        break;
+      end
+    end
+    request_enable = 0;
+    wait_completions();
+  endtask
+
   task automatic test_full();
     request_record poisoned;
     bit [31:0] data;
@@ -2009,6 +2058,8 @@ module mazama_pxt_tb;
     // strays and deferred writes against the full table
     request_enable = 0;
     strays_beyond_banks();
+    for (int slice = 0; slice < SLICES; slice++) probe_free_rows(slice);
+    expect_counter(COUNT_CPL_DROP_UNALLOC, model.counter_low[COUNT_CPL_DROP_UNALLOC], "free rows of bank 0");
     for (int slice = 0; slice < SLICES; slice++) begin
       deferral_burst(slice, 8, 16, 48);
       deferral_burst(slice, 9, 16, 48);
@@ -2411,8 +2462,52 @@ module mazama_pxt_tb;
         expect_outcome(c, OUTCOME_DROP_UNALLOC, "completion after POISON_FREE");
       end
     end
+    // a double-bit error at every position, from a different start in each seed
+    for (int k = 0; k < 64; k++) begin
+      int position = (k + 32 * (seed % 2)) % 64;
+      int s = pick(0, SOURCES - 1);
+      int d = remote_domain(s);
+      axi_write(ADDR_ECC_INJECT, {22'b0, INJECT_DOUBLE, 2'b00, 6'(position)});
+      send_request(read_request(16), s, d, r);
+      model.apply_injection(r.out_hdr[77:64]);
+      send_completion(reply(r, TYPE_CPLD, 0, 4, 16, 0), d, c);
+      expect_outcome(c, OUTCOME_DROP_POISON, $sformatf("double-bit error at bit %0d", position));
+      axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, r.out_hdr[77:64]});
+    end
+    expect_counter(COUNT_ECC_UNCORRECTABLE, model.counter_low[COUNT_ECC_UNCORRECTABLE], "double-bit errors");
     drain();
     check_counts();
+  endtask
+
+  // Rows that held entries are released, so their words still hold a valid entry of a known
+  // domain. Such a row waiting in the pool must be answered as not allocated by the table of
+  // pushed IDs and not from its old word. After a core reset the first pushes name these rows again.
+  task automatic probe_pool_rows(int count);
+    request_record r;
+    request_record used[$];
+    completion_record c;
+
+    // give out and release the first IDs of every slice
+    for (int i = 0; i < count; i++) begin
+      int s = pick(0, SOURCES - 1);
+      int d = remote_domain(s);
+      send_request(read_request(16), s, d, r);
+      send_completion(reply(r, TYPE_CPLD, 0, 4, 16, 0), d, c);
+      expect_outcome(c, OUTCOME_RESTORED, "read before the pool probe");
+      used.push_back(r);
+    end
+    wait_completions();
+
+    // while they wait in the pool again
+    foreach (used[i]) special_completions.push_back(stray(used[i].out_hdr[77:64], used[i].dom));
+    wait_completions();
+
+    // right after a core reset
+    core_reset(8);
+    wait_core_running(0);
+    foreach (used[i]) special_completions.push_back(stray(used[i].out_hdr[77:64], used[i].dom));
+    wait_completions();
+    expect_counter(COUNT_CPL_DROP_UNALLOC, model.counter_low[COUNT_CPL_DROP_UNALLOC], "rows probed in the pool");
   endtask
 
   task automatic test_completions();
@@ -2422,6 +2517,7 @@ module mazama_pxt_tb;
     bit [31:0] data;
     int d;
     configure(10, 1);
+    probe_pool_rows(48);
     // the first rows of every bank are the likeliest to wait in the pool after a reset
     for (int slice = 0; slice < SLICES; slice++)
       for (int bank = 0; bank < BANKS; bank++)
@@ -2661,7 +2757,7 @@ module mazama_pxt_tb;
         test_regs();
       end
       "ecc": begin
-        edge_limit = 30000;
+        edge_limit = 40000;
         test_ecc();
       end
       "completions": begin
