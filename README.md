@@ -44,14 +44,17 @@ Closed:
 - specification, interface and design review table (doc/)
 - RTL of every unit at full size, BANKS set to 10 from the trial netlist
 - top-level bench with a reference model, twelve runs passing under
-  `signoff`, mutants meeting their bars at the top
+  `signoff`, mutants meeting their bars at both levels
 - two Murphi models of the tag lifecycle (`make model`)
 - constraints for both levels in modes func and shift
 - flow through detailed placement at both levels, with the floorplan rules
   check and both early constraint checks in CI
 
 Open:
-- top setup timing at placement (see the table and runs/trial_netlist.rst)
+- top setup timing at placement: 107 ps short, mostly the release of a
+  count crossing the strip into the quota (runs/trial_netlist.rst)
+- surviving mutants that the bars allow but that still want tests, among
+  them an SEC-DED case that the two-adjacent-bit error injection cannot reach
 - the Murphi pipeline run that treats a stall for want of a tag as an error
   fails; the cause is not pinned down (doc/design_review.rst)
 - clock trees, routing, GDS, hand-off views, full sign-off, IR drop, flat
