@@ -24,7 +24,7 @@ parasitics, so it is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core | 0.943 ns at SS, 0.63 V, 100 C | -10.6 ps (slice), -107.4 ps (top) worst setup slack at SS | trial, detailed placement |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff --only mutants, bench of commit 8938800 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | signoff --only mutants, bench of commit 487cd5b |
 | mutants, slice | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | signoff --only mutants, bench of commit 487cd5b |
 | hold | at FF | not judged before the clock tree | |
 | throughput, requests | at least 95% of cycles | 100% | bench run test=workload |
