@@ -76,9 +76,9 @@ Ten banks give 2,560 entries per slice and 10,240 in all.
 Floorplan
 ---------
 
-The top is a rectangle of about 420 by 200 um with its long side north. The
-four slices, about 95 by 140 um each, stand in one row along the south edge
-with 10 um channels between them (the limit is 12 um). A strip about 50 um
+The top is a rectangle of 410.29 by 206.82 um with its long side north. The
+four slices, 95.04 by 156.06 um each, stand in one row along the south edge
+with 10.04 um channels between them (the limit is 12 um). A strip 50.76 um
 high above the slices holds the top's own logic in the order of the pins
 above it. The request path lies in the west half under the request pins, the
 ID pool and the quota lie in the middle under the eligibility pins, and the
@@ -86,9 +86,8 @@ completion path lies in the east half under the completion pins. Each
 domain-table SRAM sits beside the Requester ID and Tag columns of its path,
 with its pins facing that logic. The AXI slave, the register file and the
 reset logic are at the west end. Each slice reaches the strip across its own
-north edge, so no slice route passes over another slice. All these sizes are
-estimates, derived under `Sizes and margins`_, and the outlines are set at
-RTL freeze.
+north edge, so no slice route passes over another slice. The outlines were
+set at RTL freeze and are derived under `Sizes and margins`_.
 
 The four header buses and the eligibility vector have their pins on the north
 edge, about 570 signals in all. From west to east come the request group, the
@@ -910,6 +909,35 @@ and the header readies until the core reset has ended. The two may end in
 either order, and the first access after them is taken at the first edge at
 which its ready is high.
 
+RTL freeze
+----------
+
+Revision A's RTL is frozen at commit 5130d22, the last commit that changes
+``rtl/``. Its last changes came from a report or a failing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - release registered at the quota, ``cpl_out_ready`` and
+       ``req_out_ready`` selected late, quota adjust precomputed
+     - placed top of the trial netlist, setup -107.4 ps on 494 endpoints
+   * - late requests charged to the reserve, pool open only at zero reserve
+       headroom
+     - Murphi pipeline model, tags piling up beyond a source's limits
+
+No RTL change was made after the first full pass. Its slice misses (setup
+in the SEC-DED stage, slew, clock slew, IR drop) and the top's clock tree are
+taken up in the flow first. The known weakness of the free-row search,
+which gives 16 IDs in 17 cycles when every free row lies in one bank, is kept
+and listed in the design review.
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and CI measures coverage at both levels. The
+outlines set at the freeze are derived under `Slice outline`_ and
+`Top outline`_.
+
 Revision B
 ----------
 
@@ -999,6 +1027,19 @@ the height from the synthesized cell area, scan flops and taps included, for
 50%, and the run record of the trial netlist gives the result.
 Revision B's 8% more logic gives about 54% in the same outline.
 
+At RTL freeze the outline was set from the first full pass (run
+pass-slice-6), in which the floorplan height of 148.50 um gave 51.4% after
+placement and 54.9% after routing. The tree, its delay buffers, 1,042 hold
+buffers and the repairs added 11% to the cell area, which reached
+3,894.6 um2 with taps. The height that gives 50% for that area is
+
+``height = (10 x 702.24 um2 + 3,894.6 um2 / 0.5) / 95.04 um = 155.85 um``
+
+which rounds up to a whole pair of rows as 156.06 um. The frozen slice is
+95.04 by 156.06 um, or 14,832 um2, and the floorplan stage takes that height
+instead of deriving one. The same cell area gives 49.9% in it, and the area
+placed before the tree about 46.7%.
+
 Top outline
 ~~~~~~~~~~~
 
@@ -1007,7 +1048,16 @@ leaves a margin at both ends. The height is 140 um of slices, 50 um of strip
 and 10 um of margin for the slices to grow from the trial netlist, or 200 um.
 This gives a ratio of 2.1. The strip must hold the two table SRAMs, which are
 8.36 by 42 um, beside the paths' columns, with the logic lined up under the
-pins above it. All figures here are estimates until the trial netlist.
+pins above it.
+
+The floorplan stage derives the outline from the slice's abstract. The
+slices stand flush with the west and east edges, so the width is four slices
+and three channels, 4 x 95.04 + 3 x 10.044 = 410.29 um, with no end margin.
+The strip would hold the top's cells at 50% in 30.86 um, but a table SRAM
+with its halos and 16 rows above it needs 50.32 um, which rounds up to
+50.76 um in whole pairs of rows, so the SRAM sets the strip. At RTL
+freeze the top is 410.29 by 156.06 + 50.76 = 206.82 um, or 84,857 um2, with a
+ratio of 1.98.
 
 Timing of the lookup stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,10 +10,11 @@ set clock_layers {M4 M6}
 set allowed_layers {M1 M6}
 
 # outline
-# The width is four SRAMs and two pin channels. The height is derived from
-# the netlist for the target utilization until the outline is frozen.
+# The width is four SRAMs and two pin channels. The height was frozen with
+# the RTL, from the routed cell area of the first full pass at the target
+# utilization (the specification's Slice outline).
 set die_width 95.0
-set die_height {}
+set die_height 156.06
 set utilization_target 0.50
 set utilization_band {0.46 0.54}
 
@@ -74,8 +75,10 @@ set pins_east {
 
 # power grid
 set rail_width 0.018
+# M5 straps every 2.7 um: at 5.4 um the static drop reached 0.68% beside
+# the clock delay buffers (run pass-slice-6).
 set core_straps {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 set macro_straps {
