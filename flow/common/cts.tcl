@@ -17,6 +17,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers named in early_clock_registers, with their lead in ps, leave the
+# net too and are fed the same way, ahead of the mean register: a register
+# whose output fans out over the whole block sees the edge early.
+set pin_leads [dict create]
+if {[info exists early_clock_registers]} {
+  foreach {pattern lead} $early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set pin [$inst findITerm CLK]
+        lappend buffered_macro_pins $pin
+        dict set pin_leads [$inst getName] $lead
+        $pin disconnect
+        incr found
+      }
+    }
+    if {$found == 0} {
+      error "cts: no register matches $pattern"
+    }
+  }
+}
+
 # tree
 # A generated clock on a gate's output made the tree builder clock that gate
 # at 865 ps, far behind the registers (clk_axi at the top). The tree is
@@ -36,6 +58,11 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -apply_ndr none -repair_clock_nets
+
+if {[info exists clock_leaf_reach]} {
+  source flow/common/clock_leaves.tcl
+  move_far_clock_sinks $block $clock_leaf_reach $macro_clock_buffer
+}
 
 # Port budgets follow the tree from here.
 set ::clock_tree_built 1
@@ -120,6 +147,9 @@ foreach pin $buffered_macro_pins {
   if {[info exists macro_clock_leads] && [dict exists $macro_clock_leads $master]} {
     set lead [dict get $macro_clock_leads $master]
   }
+  if {[dict exists $pin_leads [[$pin getInst] getName]]} {
+    set lead [dict get $pin_leads [[$pin getInst] getName]]
+  }
   set macro_target [expr {$register_mean - $lead - $macro_buffer_delay}]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -166,7 +196,7 @@ foreach pin $buffered_macro_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set name [[$pin getInst] getName]
-  puts [format "cts: %s/clk from %s (%.1f ps)" $name [$net getName] $value]
+  puts [format "cts: %s/%s from %s (%.1f ps)" $name [[$pin getMTerm] getName] [$net getName] $value]
   incr index
 }
 global_connect

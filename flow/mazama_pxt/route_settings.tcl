@@ -17,6 +17,12 @@ close $slice_model
 set macro_clock_leads [dict create $slice_master $slice_latency]
 set macro_clock_buffers [dict create $slice_master BUFx16f_ASAP7_75t_L]
 
+# The core reset's synchronizer output clears every register and opens every
+# clock gate across the strip, through about 500 ps of buffers. Its register
+# sees the edge 250 ps ahead of the mean register, and its first stage stays
+# on the tree.
+set early_clock_registers {u_clkrst.u_core_sync.sync_out* 250}
+
 # routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
