@@ -22,6 +22,10 @@ set macro_wire_ps_per_um 1.0
 set setup_margin 5
 set hold_margin 10
 
+# repair at global route
+set route_slew_margin 30
+set route_cap_margin 20
+
 # fill
 # Each Vt has its own implant, so every flavour needs its own filler.
 set fill_cells {}

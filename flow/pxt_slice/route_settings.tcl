@@ -5,6 +5,12 @@ source flow/common/route_defaults.tcl
 # clock tree
 set clock_port clk
 set buffered_clock_macros [list $macro_master]
+set clock_leaf_reach 40
+
+# repair at global route
+# With a 30% slew margin, 50 pins on long nets of high fanout read up to
+# 486 ps after extraction (run pass-slice-6).
+set route_slew_margin 50
 
 # routing
 # Vertical wires crowd over the SRAM rows, where M5 is the only vertical
