@@ -23,7 +23,7 @@ name = "pxt_slice"
 lef = "$dir/pxt_slice/views/pxt_slice.lef"
 gds = "$dir/pxt_slice/final.gds"
 lib = { slow = "$dir/pxt_slice/views/pxt_slice_slow.lib", typical = "$dir/pxt_slice/views/pxt_slice_typical.lib", fast = "$dir/pxt_slice/views/pxt_slice_fast.lib" }
-report = "build/signoff/pxt_slice/report.json"
+report = "$dir/signoff/pxt_slice/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
