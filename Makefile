@@ -79,7 +79,7 @@ $(eval $(call slice_stage,3_1_global_place,$(SLICE)/2_5_scan_swap.odb,flow/commo
 $(eval $(call slice_stage,3_2_scan_stitch,$(SLICE)/3_1_global_place.odb,flow/pxt_slice/scan_stitch.tcl))
 $(eval $(call slice_stage,3_3_repair_design,$(SLICE)/3_2_scan_stitch.odb,flow/common/repair_design.tcl))
 $(eval $(call slice_stage,3_4_detail_place,$(SLICE)/3_3_repair_design.odb,flow/common/detail_place.tcl))
-$(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl $(SLICE_ROUTE_INPUTS)))
+$(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl $(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_1_global_route,$(SLICE)/4_1_cts.odb,flow/common/global_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_2_detail_route,$(SLICE)/5_1_global_route.odb,flow/common/detail_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl $(SLICE_ROUTE_INPUTS)))
@@ -251,7 +251,7 @@ $(eval $(call top_stage,3_1_global_place,$(TOP)/2_6_scan_swap.odb,flow/common/gl
 $(eval $(call top_stage,3_2_scan_stitch,$(TOP)/3_1_global_place.odb,flow/mazama_pxt/scan_stitch.tcl))
 $(eval $(call top_stage,3_3_repair_design,$(TOP)/3_2_scan_stitch.odb,flow/common/repair_design.tcl))
 $(eval $(call top_stage,3_4_detail_place,$(TOP)/3_3_repair_design.odb,flow/common/detail_place.tcl))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl $(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl $(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/common/global_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/common/detail_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl $(TOP_ROUTE_INPUTS)))
@@ -453,8 +453,10 @@ OWN_CHECKS := scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults fla
 .PHONY: signoff own-checks
 signoff: handoff
 	status=0; \
-	signoff run signoff/pxt_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/mazama_pxt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pxt_slice.toml -D dir=$(BUILD) --out $(BUILD)/signoff/pxt_slice \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mazama_pxt.toml -D dir=$(BUILD) --out $(BUILD)/signoff/mazama_pxt \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -83,7 +83,61 @@ proc rise_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+proc register_mean_arrival {block} {
+  sta::find_timing
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set value [rise_arrival [get_pins "[$inst getName]/CLK"]]
+      if {$value ne ""} {
+        set sum [expr {$sum + $value}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
 set clock_port_net [[$block findBTerm $clock_port] getNet]
+
+# slice trunk
+if {[info exists trunk_clock_macros]} {
+  source flow/common/clock_trunk.tcl
+  set trunk_pins {}
+  set tap_pins {}
+  foreach pin $buffered_macro_pins {
+    if {[[[$pin getInst] getMaster] getName] in $trunk_clock_macros} {
+      lappend trunk_pins $pin
+    } else {
+      lappend tap_pins $pin
+    }
+  }
+  set buffered_macro_pins $tap_pins
+  set register_mean [register_mean_arrival $block]
+  build_clock_trunk $block $clock_port_net $trunk_pins $trunk_buffer $trunk_offset
+  estimate_parasitics -placement
+  sta::find_timing
+  set trunk_sum 0.0
+  foreach pin $trunk_pins {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set value [rise_arrival [get_pins $name]]
+    puts [format "cts: %s from the trunk (%.1f ps)" $name $value]
+    set trunk_sum [expr {$trunk_sum + $value}]
+  }
+  set trunk_arrival [expr {$trunk_sum / [llength $trunk_pins]}]
+  set trunk_master [[[[lindex $trunk_pins 0] getInst] getMaster] getName]
+  set trunk_lead [dict get $macro_clock_leads $trunk_master]
+  set delay_needed [expr {$trunk_arrival + $trunk_lead - $register_mean}]
+  set delay_count [expr {max(0, round($delay_needed / $root_delay_step))}]
+  puts [format "cts: registers at %.1f ps, trunk at %.1f ps, lead %.1f ps: %d root delay buffers" \
+    $register_mean $trunk_arrival $trunk_lead $delay_count]
+  delay_clock_root $block $clock_port_net {clock_trunk} $cts_root_buffer $delay_count
+  estimate_parasitics -placement
+}
 set ungated [list $clock_port_net]
 set frontier [list $clock_port_net]
 while {[llength $frontier]} {
@@ -105,26 +159,14 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
-sta::find_timing
-set register_sum 0.0
-set register_count 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set value [rise_arrival [get_pins "[$inst getName]/CLK"]]
-    if {$value ne ""} {
-      set register_sum [expr {$register_sum + $value}]
-      incr register_count
-    }
-  }
-}
-if {$register_count == 0} {
-  error "cts: no register has a clock arrival"
-}
-set register_mean [expr {$register_sum / $register_count}]
+set register_mean [register_mean_arrival $block]
 puts [format "cts: mean register clock arrival %.1f ps" $register_mean]
 
 set taps {}
 foreach net $ungated {
+  if {[string match clock_trunk* [$net getName]]} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set value [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]

@@ -17,6 +17,13 @@ close $slice_model
 set macro_clock_leads [dict create $slice_master $slice_latency]
 set macro_clock_buffers [dict create $slice_master BUFx16f_ASAP7_75t_L]
 
+# The slices take a trunk of their own, whose buffers stand 2 um above the
+# slice row, and the top's tree waits for it in steps of one buffer.
+set trunk_clock_macros [list $slice_master]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_offset 2.0
+set root_delay_step 24.0
+
 # The core reset's synchronizer output clears every register and opens every
 # clock gate across the strip, through about 500 ps of buffers. Its register
 # sees the edge 250 ps ahead of the mean register, and its first stage stays

@@ -1,0 +1,83 @@
+# Slice clock trunk
+#
+# A slice's clock pin must see the edge its own tree's latency ahead of the
+# top's registers. Fed from taps of the top's tree, the slices in the east
+# hung on long wires from the early nets at the west end and saw the edge
+# 150 ps late (slice 3 at 311 ps against 122 ps). They get a balanced trunk
+# of their own instead: a buffer beside the clock port, one over the middle
+# of the slice row, and a binary split down to a buffer at each slice pin.
+# The top's tree is then delayed at its root until its registers trail the
+# slices by the slices' latency.
+
+proc trunk_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc trunk_node {block master pins input offset prefix} {
+  if {[llength $pins] == 1} {
+    set pin [lindex $pins 0]
+    lassign [pin_centre $pin] x y
+    set net [trunk_buffer $block $master ${prefix} $x [expr {$y + $offset}] $input]
+    $pin connect $net
+    return 1
+  }
+  set sx 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] px py
+    incr sx $px
+    set y $py
+  }
+  set net [trunk_buffer $block $master $prefix [expr {$sx / [llength $pins]}] [expr {$y + $offset}] $input]
+  set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_centre $pin] 0]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set count 0
+  incr count [trunk_node $block $master [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] \
+    $net $offset ${prefix}_0]
+  incr count [trunk_node $block $master [lmap entry [lrange $sorted $half end] {lindex $entry 0}] \
+    $net $offset ${prefix}_1]
+  return $count
+}
+
+# Builds the trunk from the clock port to the pins and returns the nets and
+# buffers that it added.
+proc build_clock_trunk {block port_net pins master offset} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [lindex [$port_net getBTerms] 0]
+  set box [$bterm getBBox]
+  set root [trunk_buffer $block $master clock_trunk [$box xMax] [$box yMin] $port_net]
+  trunk_node $block $master $pins $root [expr {$offset * $dbu}] clock_trunk_0
+}
+
+# Delays everything that the port net drove before the trunk by a chain of
+# buffers beside the port.
+proc delay_clock_root {block port_net keep master count} {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  set bterm [lindex [$port_net getBTerms] 0]
+  set box [$bterm getBBox]
+  set input $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set input [trunk_buffer $block $master clock_root_delay_$index [$box xMax] [$box yMin] $input]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
