@@ -31,10 +31,11 @@ set root_delay_step 24.0
 set early_clock_registers {u_clkrst.u_core_sync.sync_out* 250}
 
 # repair
-# After the tree, setup repair ran 350 iterations in 15 minutes with 1,257
-# endpoints failing, and global route repairs again, so each stops after
-# 500 iterations.
-set repair_setup_args {-max_iterations 500}
+# After the tree, setup repair ran 790 iterations in 30 minutes with 1,257
+# endpoints failing and the worst slack unchanged after the first 100, and
+# it ran on past -max_iterations. Each repair, after the tree and at global
+# route, takes the worst 10% of the failing endpoints.
+set repair_setup_args {-repair_tns 10 -verbose}
 
 # routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
