@@ -31,11 +31,12 @@ set root_delay_step 24.0
 set early_clock_registers {u_clkrst.u_core_sync.sync_out* 250}
 
 # repair
-# After the tree, setup repair ran 790 iterations in 30 minutes with 1,257
-# endpoints failing and the worst slack unchanged after the first 100, and
-# it ran on past -max_iterations. Each repair, after the tree and at global
-# route, takes the worst 10% of the failing endpoints.
-set repair_setup_args {-repair_tns 10 -verbose}
+# Setup repair after the tree ran 10 iterations a minute with 1,632
+# endpoints failing, and the worst slack, scan_in[3] to slice 3, did not
+# move after the first 100. -max_iterations did not bound it, nor did
+# -repair_tns 10 in 20 minutes. The top repairs slew, capacitance and
+# hold here and at global route, and its setup is left to the ECO.
+set repair_setup 0
 
 # routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
