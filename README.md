@@ -11,24 +11,24 @@ ID and Tag on the returning completions. It is built in ASAP7 for 1.06 GHz
 
 ![routed slice, SRAM banks in three rows](runs/pxt_slice_routed.png)
 
-The picture is the routed slice of run pass-slice-6 (runs/first_pass.rst).
-The design is **not signed off**. The slice is routed to GDS (run
-pass-slice-6) and has had its whole sign-off run: routing, DRC and LVS are
-clean, and setup, slew, clock slew and IR drop stay open in signoff/pending. The
-top is synthesized and placed on the current RTL, but its clock tree is not
-closed, so it has no routed database, GDS or sign-off run yet.
+The picture is the routed slice of run pass-slice-7 (runs/runs.csv), in
+the outline frozen with the RTL. The design is **not signed off**. The slice
+is routed to GDS and has had its whole sign-off run, which passes 26 checks
+and leaves setup and hold open in signoff/pending. The top is being taken
+through its clock tree and routing on that slice, and has no sign-off run
+yet.
 
 ## Targets and results
 
-Slice figures come from run pass-slice-6 (flow of commit 416a248) and its
-sign-off run at commit 0fbfc72 (runs/signoff_pxt_slice.txt,
-runs/signoff.csv); top figures from the placed top of commit 5130d22. Placement figures use ideal clocks and placement
-parasitics, so they are estimates.
+Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
+sign-off run (runs/signoff_pxt_slice.txt, runs/signoff.csv); top figures
+from the placed top of commit 5130d22. Placement figures use ideal clocks
+and placement parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -25.1 ps worst setup slack, 11 endpoints | sign-off slack, pass-slice-6 |
-| hold, slice | at SS and FF | +2.3 ps worst | sign-off slack, pass-slice-6 |
+| clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -57.0 ps worst setup slack, 86 endpoints | sign-off slack, pass-slice-7 |
+| hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
 | clock, core, top | as above | +6.6 ps at placement; clock tree not closed | placed top, 5130d22 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff --only mutants, 5130d22 |
 | mutants, slice | 26 of 30 and 14 of 20 | passed (2 of 2 items) | sign-off run of the slice |
@@ -37,54 +37,56 @@ parasitics, so they are estimates.
 | throughput, completions | at least 95% of cycles | 100% | bench run test=workload |
 | request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | 13.3% (slice), 12.3% (top, placed) | targets-slice, pass-slice-6; placed top |
-| slice utilization | 50% (revision A) | 54.9% routed (51.0% placed), 95.04 x 148.50 um | targets-slice, pass-slice-6 |
+| SLVT share | at most 35% of cells | 13.4% (slice), 12.3% (top, placed) | targets-slice, pass-slice-7; placed top |
+| slice utilization | 50% (revision A) | 51.9% routed (46.4% placed), 95.04 x 156.06 um | targets-slice, pass-slice-7 |
 | top outline | about 2:1, long side north | 410.3 x 198.7 um | placed top |
 | channels between slices | at most 12 um | 10.0 um | placed top |
-| static IR drop, slice | 0.5% | 0.68% VDD, 0.58% VSS (sign-off); 3.67% by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-6 |
+| static IR drop, slice | 0.5% | within 0.5% (sign-off); 1.04% VDD and 1.32% VSS by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-7 |
 | static IR drop, top | 2.5% | not measured on a routed top | |
-| scan chains | shift through every chain | slice: 3,224 flops pass | scan-sim-slice, pass-slice-5 |
-| routing, DRC, LVS, slice | clean | clean | sign-off, pass-slice-6 |
+| scan chains | shift through every chain | slice: 3,224 flops pass | scan-sim-slice, pass-slice-7 |
+| routing, DRC, LVS, slice | clean | clean | sign-off, pass-slice-7 |
+| slew, clock slew, slice | 320 ps, 60 ps at TT | within both | sign-off, pass-slice-7 |
 | four-state simulation | no unknown control output after reset | pass | make xprop |
-| sign-off | SIGNOFF PASS at every level | slice open on 4 checks, top not run | runs/signoff_pxt_slice.txt |
+| sign-off | SIGNOFF PASS at every level | slice open on slack, top not run | runs/signoff_pxt_slice.txt |
 
 ## Status
 
 Closed:
 - specification, interface and design review table (doc/)
-- RTL of every unit at full size, BANKS set to 10 from the trial netlist; the
-  quota's charge rule corrected after the pipeline model found that late
-  requests could pile up beyond the limits
+- RTL of every unit at full size, BANKS set to 10 from the trial netlist,
+  and RTL freeze at commit 5130d22 with both outlines derived in the
+  specification (slice 95.04 x 156.06 um, top 410.29 x 206.82 um)
 - top-level bench with a reference model, twelve runs passing under
-  `signoff`, mutants meeting their bars and coverage at 100% at both levels
+  `signoff`, mutants meeting their bars and coverage at 100% at both levels;
+  coverage runs in CI from the freeze on
 - two Murphi models of the tag lifecycle, all four runs passing (`make model`)
 - constraints for both levels in modes func and shift
-- slice flow to GDS: clock tree with buffered SRAM clocks, global and
-  detailed route, Vt-swap ECO, fill, GDS, netlist, SPEF and views; routing,
-  DRC and LVS clean at sign-off
+- slice flow to GDS: clock tree with buffered SRAM clocks and rehung far
+  sinks, global and detailed route, Vt-swap ECO, fill, GDS, netlist, SPEF
+  and views; its sign-off run passes every check but slack
+- top clock tree: the slices on a balanced trunk of their own, the top's
+  tree delayed to trail them by their latency, the reset synchronizer's
+  output clocked early (runs/freeze_pass.rst)
 - own checks: scan shift simulation, four-state simulation, flat timing,
   IR drop and target scripts, each seen to fail on a bad input
 - `make signoff`, which builds both levels and runs the sign-off command and
   the own checks
 
 Open:
-- the top's clock tree: built for clk alone it still misses setup by 212 ps
-  before repair, its registers spread about 270 ps across the strip, and
-  repair does not move (runs/first_pass.rst); routing, GDS, views and the
-  top's sign-off wait on it
-- slice sign-off items in signoff/pending: setup -25.1 ps in the SEC-DED
-  stage, 50 pins over the slew limit, clock pin slew at typical of 122.5 ps
-  on 4 pins against 60 ps, IR drop 0.68% against 0.5%
-- slice utilization 54.9% after routing against the 50% target; the outline
-  is set at RTL freeze, which is not declared yet
+- the top's routing, GDS, views and sign-off run, and flat timing, ir-top,
+  targets-top and scan-sim-top on the routed top
+- slice setup -57.0 ps in the SEC-DED stage, where the SRAMs are clocked no
+  more than 19 ps ahead of the registers against the planned 50 ps, and
+  hold -7.2 ps at FF in the free-row search (signoff/pending)
+- our own IR script reads 1.04% on the slice's VDD, against 0.5%, where
+  sign-off passes
 - our own shift-mode timing (flat and per level) leaves the registers behind
   clock gates untimed, since a gate whose SE is held at 1 passes no rising
   edge in OpenSTA; sign-off times them
 - the free-row search gives fewer than one ID a cycle when every free row
   lies in one bank, so req_in_ready can fall for want of a tag then
   (doc/design_review.rst)
-- flat timing, ir-top, targets-top and scan-sim-top wait for a routed top
-- RTL freeze, and revision B (completion timeout)
+- revision B (completion timeout)
 
 ## Tools
 
@@ -100,7 +102,7 @@ The test command is
 
     bash .ci/run
 
-which runs the bench and mutants at both levels under `signoff`, the slice
+which runs the bench, coverage and mutants at both levels under `signoff`, the slice
 flow through placement with the floorplan rules check, and the early
 constraint checks of both levels. `make all` builds the slice through
 placement, `make slice-final-report slice-gds` to GDS, `make handoff` the
