@@ -8,6 +8,32 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# block pins onto the tracks
+# A slice's pins lie on the top's M5 tracks only where the slice stands on
+# a multiple of the M5 pitch. With channels of 10.044 um, slices 1 and 3
+# did not, and the router found no access point for their pins (DRT-0073).
+# Each block named in track_snap_macros moves by under half a pitch; the
+# channels hold no rows, so no cell is in the way.
+if {[info exists track_snap_macros]} {
+  foreach {master_name pitch} $track_snap_macros {
+    set step [expr {round($pitch * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set snapped [expr {round(double($x) / $step) * $step}]
+      if {$snapped != $x} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $snapped $y
+        $inst setPlacementStatus FIRM
+        puts [format "global route: %s moved %.3f um onto the M5 tracks" [$inst getName] \
+          [expr {double($snapped - $x) / $dbu}]]
+      }
+    }
+  }
+}
+
 # An overflow that the router can't clear stops the stage.
 pin_access
 global_route -congestion_iterations 50 -verbose \

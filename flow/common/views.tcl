@@ -66,6 +66,9 @@ if {$removed != 2} {
 set lib_file [open $lib_path w]
 puts -nonewline $lib_file $lib_text
 close $lib_file
+# The abstract keeps each layer's shapes, bloated by their spacing. With
+# one obstruction over the whole outline on M1 to M6, the top's detailed
+# router found no access point for the slice's pins (DRT-0073).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef -bloat_factor 1 $view_dir/$design.lef
 }
