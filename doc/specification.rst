@@ -1057,7 +1057,10 @@ The strip would hold the top's cells at 50% in 30.86 um, but a table SRAM
 with its halos and 16 rows above it needs 50.32 um, which rounds up to
 50.76 um in whole pairs of rows, so the SRAM sets the strip. At RTL
 freeze the top is 410.29 by 156.06 + 50.76 = 206.82 um, or 84,857 um2, with a
-ratio of 1.98.
+ratio of 1.98. A slice's M5 pins meet the top's tracks only where the slice
+stands on a multiple of the M5 pitch (0.048 um), so global route moves
+slices 1 to 3 by 12 to 24 nm, and the channels come out at 10.032, 10.080
+and 10.032 um.
 
 Timing of the lookup stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,3 +124,79 @@ register (391 endpoints), the quota's release and adjust registers (302 and
 200) and the deferral queue (133), and ``scan_in[3]`` and ``scan_out[3]``,
 whose 360 um wires to slice 3 start at the west edge with half the period
 spent outside.
+
+Run pass-top-5 builds the top on the views of pass-slice-7. The slice lead
+there is 370.7 ps, so seven root buffers bring the registers from 515.5 to
+672.3 ps, with the slice pins at 316.3 to 317.4 ps. Before repair it misses
+setup by 167.4 ps on 1,632 endpoints and hold by 261.5 ps at SS and 218.0 ps
+at FF.
+
+Setup repair after the tree did not end. Unbounded, a probe ran 790
+iterations in 30 minutes, and the worst slack, ``scan_in[3]`` to slice 3,
+stayed at -66 ps after the first 100. ``-max_iterations 500`` did not bound
+it (a probe with 20 ran past 87 iterations), and with ``-repair_tns 10`` it
+had done 200 iterations in 20 minutes at -120.7 ps. The top now repairs only
+slew, capacitance and hold after the tree and at global route, and leaves
+setup to the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass-top-5 after the tree, placement parasitics
+     - slow
+     - fast
+   * - setup WNS, no setup repair
+     - -161.2 ps
+     - +107.1 ps
+   * - hold WNS
+     - -39.1 ps
+     - -215.8 ps
+   * - hold buffers
+     - 5,434, and the resizer could not repair every hold check (RSZ-0064)
+     -
+
+The worst hold misses read are on scan paths: from ``scan_in[5]`` into the
+first register of its chain at FF, and, in the trunk trial at SS, from the
+early reset register into its chain neighbour ``u_regs.read_data[10]``
+(-196.9 ps).
+
+Top routing
+-----------
+
+Global route stopped at pin access::
+
+  [ERROR DRT-0073] No access point for u_slice1/clk (pxt_slice).
+
+Two causes were found. With channels of 10.044 um, slices 1 and 3 stood off
+the top's M5 tracks (pitch 0.048 um), and the router warned that no track
+passes through the centre of any of their pins. Global route now moves each
+slice onto a multiple of the M5 pitch, by 12 to 24 nm. Then the slice
+abstract: written with ``-bloat_occupied_layers``, it covers M1 to M6 with
+one obstruction over the whole outline, pins included, and extends it
+23 nm past the north edge. No slice pin had an access point. Editing the
+obstructions in the database had no effect, because ``dbBox_destroy``
+leaves a master's obstructions in place. With windows cut around the pins
+on M5 in the LEF and the tree's database moved onto it by DEF, ``clk``
+gained access and ``epoch[0]`` still had none. An abstract written with
+``-bloat_factor 1``, each layer's shapes bloated by their spacing, passed
+pin access. The views now use it, and pass-top-5 went on from the tree's
+database, moved by DEF onto that abstract. Nothing before global route
+reads the slice's obstructions, since the slice rows and channels hold no
+cells, and the slow model came out the same.
+
+With that abstract, global route put top nets into the gaps between the
+slice's shapes and overflowed on 4 edges inside slice 1, where the gcells
+had no capacity::
+
+  violation type: Vertical congestion
+    srcs: net:net5317
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (121.4100, 149.3400) - (121.9800, 149.9100) on Layer -
+
+Global route now closes M1 to M6 over each slice, except for a 1 um band
+along its north edge that holds the pins, and routed with no overflow after
+13 extra iterations. Before its repair the top read, with global-route
+parasitics, setup -222.2 ps at SS and hold -29.0 ps at SS and -218.7 ps at
+FF, the worst hold from ``scan_in[5]`` into the AXI slave's first register
+on ``clk_axi``, whose branch the tree left about 200 ps behind the ``clk``
+registers at FF.

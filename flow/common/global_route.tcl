@@ -34,6 +34,28 @@ if {[info exists track_snap_macros]} {
   }
 }
 
+# routing keepouts over blocks
+# The slice's abstract leaves the gaps between its shapes open, and global
+# route then put top nets into them deep inside slice 1, where it had no
+# room (4 overflowing edges). Each block named in block_keepouts is closed
+# on the listed layers except for a band along its north edge, which holds
+# its pins.
+if {[info exists block_keepouts]} {
+  foreach {master_name layers band} $block_keepouts {
+    set band_dbu [expr {round($band * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach layer_name $layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+          [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $band_dbu}]
+      }
+    }
+  }
+}
+
 # An overflow that the router can't clear stops the stage.
 pin_access
 global_route -congestion_iterations 50 -verbose \
