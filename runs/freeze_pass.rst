@@ -198,5 +198,5 @@ along its north edge that holds the pins, and routed with no overflow after
 13 extra iterations. Before its repair the top read, with global-route
 parasitics, setup -222.2 ps at SS and hold -29.0 ps at SS and -218.7 ps at
 FF, the worst hold from ``scan_in[5]`` into the AXI slave's first register
-on ``clk_axi``, whose branch the tree left about 200 ps behind the ``clk``
-registers at FF.
+on ``clk_axi``. The ``clk_axi`` branch is not yet balanced against the
+``clk`` registers by the flow.
