@@ -14,33 +14,34 @@ ID and Tag on the returning completions. It is built in ASAP7 for 1.06 GHz
 The picture is the routed slice of run pass-slice-7 (runs/runs.csv), in
 the outline frozen with the RTL. The design is **not signed off**. The slice
 is routed to GDS and has had its whole sign-off run, which passes 26 checks
-and leaves setup and hold open in signoff/pending. The top is being taken
-through its clock tree and routing on that slice, and has no sign-off run
-yet.
+and leaves setup and hold open in signoff/pending. The top (run
+pass-top-5, on that slice) has its clock tree and a global route with no
+overflow; its detailed route, GDS and sign-off run are still to come.
 
 ## Targets and results
 
 Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
 sign-off run (runs/signoff_pxt_slice.txt, runs/signoff.csv); top figures
-from the placed top of commit 5130d22. Placement figures use ideal clocks
-and placement parasitics, so they are estimates.
+from run pass-top-5 (flow of commit e5b0c9b, runs/freeze_pass.rst), read
+with placement or global-route parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -57.0 ps worst setup slack, 86 endpoints | sign-off slack, pass-slice-7 |
 | hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
-| clock, core, top | as above | +6.6 ps at placement; clock tree not closed | placed top, 5130d22 |
+| clock, core, top | as above | -161.2 ps after the tree, -222.2 ps at global route before repair; the top's setup is not repaired yet | pass-top-5 |
+| hold, top | at SS and FF | -215.8 ps at FF after the tree and 5,434 hold buffers | pass-top-5 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff --only mutants, 5130d22 |
 | mutants, slice | 26 of 30 and 14 of 20 | passed (2 of 2 items) | sign-off run of the slice |
-| coverage | 90% of lines and branches | 100% at both levels | signoff --only coverage, 5172483 and 5130d22 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI on a clean clone of d1afcbe |
 | throughput, requests | at least 95% of cycles | 100% | bench run test=workload |
 | throughput, completions | at least 95% of cycles | 100% | bench run test=workload |
 | request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | 13.4% (slice), 12.3% (top, placed) | targets-slice, pass-slice-7; placed top |
+| SLVT share | at most 35% of cells | 13.4% (slice); top not measured on this pass | targets-slice, pass-slice-7 |
 | slice utilization | 50% (revision A) | 51.9% routed (46.4% placed), 95.04 x 156.06 um | targets-slice, pass-slice-7 |
-| top outline | about 2:1, long side north | 410.3 x 198.7 um | placed top |
-| channels between slices | at most 12 um | 10.0 um | placed top |
+| top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-5 |
+| channels between slices | at most 12 um | 10.03 to 10.08 um | pass-top-5 |
 | static IR drop, slice | 0.5% | within 0.5% (sign-off); 1.04% VDD and 1.32% VSS by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-7 |
 | static IR drop, top | 2.5% | not measured on a routed top | |
 | scan chains | shift through every chain | slice: 3,224 flops pass | scan-sim-slice, pass-slice-7 |
@@ -66,15 +67,22 @@ Closed:
   and views; its sign-off run passes every check but slack
 - top clock tree: the slices on a balanced trunk of their own, the top's
   tree delayed to trail them by their latency, the reset synchronizer's
-  output clocked early (runs/freeze_pass.rst)
+  output clocked early; pin access to the slices and a global route with no
+  overflow (runs/freeze_pass.rst)
 - own checks: scan shift simulation, four-state simulation, flat timing,
   IR drop and target scripts, each seen to fail on a bad input
 - `make signoff`, which builds both levels and runs the sign-off command and
   the own checks
 
 Open:
-- the top's routing, GDS, views and sign-off run, and flat timing, ir-top,
-  targets-top and scan-sim-top on the routed top
+- the top's detailed route, GDS, views and sign-off run, and flat timing,
+  ir-top, targets-top and scan-sim-top on the routed top
+- the top's setup: repair after the tree did not end within 30 minutes, so
+  the top repairs only slew, capacitance and hold, and misses setup by
+  161.2 ps after the tree (clock gate enables, scan_in[3] and scan_out[3]
+  to slice 3)
+- the top's hold: -215.8 ps at FF after 5,434 hold buffers, and the clk_axi
+  branch is not balanced against the clk registers
 - slice setup -57.0 ps in the SEC-DED stage, where the SRAMs are clocked no
   more than 19 ps ahead of the registers against the planned 50 ps, and
   hold -7.2 ps at FF in the free-row search (signoff/pending)
