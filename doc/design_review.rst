@@ -69,8 +69,9 @@ planned do not exist yet. The fixes are described in the specification.
        of 943 ps, estimate), and the slice output feeds the restore stage
        directly. A completion takes 7 edges and a request 3.
      - latency checked on each header in every bench run; the routed slack
-       of completion edge 5 in run pass-slice-5 is -8.3 ps at the slow
-       corner, the slice's one setup miss (open)
+       of completion edge 5 in run pass-slice-7 is -57.0 ps at the slow
+       corner, where the SRAMs are clocked no more than 19 ps ahead of the
+       registers after routing (open)
    * - 5
      - Software changes domain 5's proxy Requester ID. The request copy was
        written first, and a reset cut the waiting write to the completion
@@ -107,8 +108,9 @@ planned do not exist yet. The fixes are described in the specification.
        bump is modelled as a 16 um pad over the M9 straps, 50 um apart for
        each rail, and the pitch over the slices tightens to 40 um if the
        first analysis needs it.
-     - ``ir_drop_pct`` of the routed slice in its sign-off run: 0.66% on VDD
-       and 0.55% on VSS against 0.5% (open); the top is not routed yet
+     - ``ir_drop_pct`` of the routed slice in its sign-off run passes 0.5%
+       with M5 straps every 2.7 um (run pass-slice-7); the top is not routed
+       yet (open)
    * - 8
      - In revision B tag X is retired, a new request takes X, and the late
        completion matches the new entry and goes to the wrong requester. A
@@ -164,11 +166,12 @@ planned do not exist yet. The fixes are described in the specification.
        tree, enabled by ``s_axi_aclken``, with a generated clock on the
        gate's output. A bench assertion checks that ``s_axi_aclken``
        alternates.
-     - the assertion in every bench run. The routed slice has 1,040 hold
-       buffers. At the top the generated clock on the gate made the tree
-       builder clock the gate at 865 ps, far behind the registers, so the
-       tree is now built for ``clk`` alone; the skew of the ``clk_axi``
-       branch is measured once the top is routed (open)
+     - the assertion in every bench run. The routed slice has 947 hold
+       buffers (run pass-slice-7). At the top the generated clock on the gate
+       made the tree builder clock the gate at 865 ps, far behind the
+       registers, so the tree is built for ``clk`` alone. After the tree the
+       top took 5,434 hold buffers and still misses hold by 215.8 ps at FF,
+       the worst into the ``clk_axi`` branch (run pass-top-5, open)
    * - 13
      - Two rows of four 16.72 um SRAMs in a 90 um slice leave two channels of
        11.56 um. Rows shorter than 14 um beside a macro get no taps, and each
