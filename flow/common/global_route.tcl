@@ -12,23 +12,32 @@ foreach {layer adjustment} $route_adjustments {
 # A slice's pins lie on the top's M5 tracks only where the slice stands on
 # a multiple of the M5 pitch. With channels of 10.044 um, slices 1 and 3
 # did not, and the router found no access point for their pins (DRT-0073).
-# Each block named in track_snap_macros moves by under half a pitch; the
-# channels hold no rows, so no cell is in the way.
+# The domain tables' M4 pins likewise need the table on a multiple of the
+# M4 pitch in y, and the detailed router found no path into the completion
+# table's pins 12 nm off the tracks (DRT-0255). Each macro named in
+# track_snap_macros moves along its axis by under half a pitch; the
+# channels hold no rows, and the tables keep a 2 um halo.
 if {[info exists track_snap_macros]} {
-  foreach {master_name pitch} $track_snap_macros {
+  foreach {master_name pitch axis} $track_snap_macros {
     set step [expr {round($pitch * $dbu)}]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $master_name} {
         continue
       }
       lassign [$inst getLocation] x y
-      set snapped [expr {round(double($x) / $step) * $step}]
-      if {$snapped != $x} {
+      set snapped_x [expr {round(double($x) / $step) * $step}]
+      set snapped_y $y
+      if {$axis eq "y"} {
+        set snapped_x $x
+        set snapped_y [expr {round(double($y) / $step) * $step}]
+      }
+      if {$snapped_x != $x || $snapped_y != $y} {
+        set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
-        $inst setLocation $snapped $y
-        $inst setPlacementStatus FIRM
-        puts [format "global route: %s moved %.3f um onto the M5 tracks" [$inst getName] \
-          [expr {double($snapped - $x) / $dbu}]]
+        $inst setLocation $snapped_x $snapped_y
+        $inst setPlacementStatus $status
+        puts [format "global route: %s moved %.3f um in %s onto the tracks" [$inst getName] \
+          [expr {double($snapped_x - $x + $snapped_y - $y) / $dbu}] $axis]
       }
     }
   }

@@ -39,7 +39,7 @@ set early_clock_registers {u_clkrst.u_core_sync.sync_out* 250}
 set repair_setup 0
 
 # routing
-set track_snap_macros [list $slice_master 0.048]
+set track_snap_macros [list $slice_master 0.048 x $table_master 0.048 y]
 set block_keepouts [list $slice_master {M1 M2 M3 M4 M5 M6} 1.0]
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
