@@ -200,3 +200,16 @@ parasitics, setup -222.2 ps at SS and hold -29.0 ps at SS and -218.7 ps at
 FF, the worst hold from ``scan_in[5]`` into the AXI slave's first register
 on ``clk_axi``. The ``clk_axi`` branch is not yet balanced against the
 ``clk`` registers by the flow.
+
+After repair at global route the top read setup -239.2 ps at SS and hold
+-6.8 ps at SS and -206.8 ps at FF, with 48,678 cells besides the taps.
+Detailed route then stopped after 5 minutes, with 6,232 violations left at
+60% of the first iteration::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net table_cpl_data\[9\]
+  in worker of routeBox ( 283290 159600 ) ( 287280 163590 ).
+
+All six failing nets end on pins of the completion table. Both tables stood
+at y = 158.22 um, 12 nm off the M4 track grid, and the router had warned
+that no track passes through the centre of any of their 75 pins. Global
+route now moves each table onto a multiple of the M4 pitch in y as well.
