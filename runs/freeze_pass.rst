@@ -213,3 +213,11 @@ All six failing nets end on pins of the completion table. Both tables stood
 at y = 158.22 um, 12 nm off the M4 track grid, and the router had warned
 that no track passes through the centre of any of their 75 pins. Global
 route now moves each table onto a multiple of the M4 pitch in y as well.
+
+With the tables on the tracks, global route again had no overflow, and
+after its repair the top read setup -272.9 ps at SS and hold -31.5 ps at SS
+and -211.7 ps at FF. Detailed route passed the first iteration (14,631
+violations) and was down to 8 after ten iterations and 42 minutes, when the
+run was stopped at the end of the session. The top therefore has no routed
+database, ECO, GDS, views or sign-off run yet, and flat timing, ir-top,
+targets-top and scan-sim-top did not run on it.

@@ -14,4 +14,4 @@ pass-slice-6,416a248,pxt_slice,GDS,-25.1,-128.5,-0.4,0,0 (sign-off routing and D
 pass-top-4,755957c,mazama_pxt,clock tree (stopped),-212.3,-29131.2,-191.2,not routed,not routed,37842,26.8,tree built for clk alone; before repair; repair did not move in 15 minutes (worst u_slice0/scan_en)
 pass-slice-7,5896201,pxt_slice,GDS,-57.0,-1480.5,-7.2,0,0 (sign-off routing and DRC clean),26211,51.9,frozen outline 95.04 x 156.06 um; M5 straps 2.7 um apart; far clock sinks rehung (9 moved and 1 buffered); 50% slew margin at global route; sign-off slew clock slew and IR now pass; worst path SLVT throughout before the ECO
 pass-slice-8,5896201,pxt_slice,GDS,-10.3,-95.0,-33.5,0,0,27388,53.1,as pass-slice-7 with BUFx12f SRAM clock buffers and a 20 ps hold margin (not kept); SRAMs 52 ps ahead of the registers against 19; 2079 hold buffers against 947 and hold worse in the free-row search
-pass-top-5,e5b0c9b,mazama_pxt,global route,-239.2,,-206.8,0,not routed,48678,,slices on a trunk of their own (316 ps) and the tree 7 buffers later (672 ps); no setup repair; 5434 hold buffers after the tree; abstract with bloated shapes and the slices on the M5 tracks; M1 to M6 closed over the slices; figures after repair at global route
+pass-top-5,dc3b5ca,mazama_pxt,detailed route (stopped),-272.9,,-211.7,0,8 router violations after 10 iterations,48678,,slices on a trunk of their own (316 ps) and the tree 7 buffers later (672 ps); no setup repair; 5434 hold buffers after the tree; abstract with bloated shapes; slices and tables on the tracks; M1 to M6 closed over the slices; timing after repair at global route; cells at the first global route; stopped at the end of the session

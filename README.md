@@ -16,21 +16,22 @@ the outline frozen with the RTL. The design is **not signed off**. The slice
 is routed to GDS and has had its whole sign-off run, which passes 26 checks
 and leaves setup and hold open in signoff/pending. The top (run
 pass-top-5, on that slice) has its clock tree and a global route with no
-overflow; its detailed route, GDS and sign-off run are still to come.
+overflow, and its detailed route was down to 8 violations when it was
+stopped; its GDS and sign-off run are still to come.
 
 ## Targets and results
 
 Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
 sign-off run (runs/signoff_pxt_slice.txt, runs/signoff.csv); top figures
-from run pass-top-5 (flow of commit e5b0c9b, runs/freeze_pass.rst), read
+from run pass-top-5 (flow of commit dc3b5ca, runs/freeze_pass.rst), read
 with placement or global-route parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -57.0 ps worst setup slack, 86 endpoints | sign-off slack, pass-slice-7 |
 | hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
-| clock, core, top | as above | -161.2 ps after the tree, -222.2 ps at global route before repair; the top's setup is not repaired yet | pass-top-5 |
-| hold, top | at SS and FF | -215.8 ps at FF after the tree and 5,434 hold buffers | pass-top-5 |
+| clock, core, top | as above | -161.2 ps after the tree, -272.9 ps at global route; the top's setup is not repaired yet | pass-top-5 |
+| hold, top | at SS and FF | -215.8 ps at FF after the tree and 5,434 hold buffers, -211.7 ps at global route | pass-top-5 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | signoff --only mutants, 5130d22 |
 | mutants, slice | 26 of 30 and 14 of 20 | passed (2 of 2 items) | sign-off run of the slice |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI on a clean clone of d1afcbe |
@@ -75,7 +76,8 @@ Closed:
   the own checks
 
 Open:
-- the top's detailed route, GDS, views and sign-off run, and flat timing,
+- the top's detailed route (8 violations left when stopped), GDS, views and
+  sign-off run, and flat timing,
   ir-top, targets-top and scan-sim-top on the routed top
 - the top's setup: repair after the tree did not end within 30 minutes, so
   the top repairs only slew, capacitance and hold, and misses setup by
