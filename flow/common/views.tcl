@@ -124,7 +124,69 @@ proc drop_obstructions_inside_pins {path} {
   return $dropped
 }
 
+# Each shape of the slice kept 695,911 rectangles in the abstract (run
+# pass-top-6), and sign-off's routing check at the top took 72 minutes for
+# the first third of the die: the router's check of a 20 x 20 um box read
+# 30 to 211 s over a slice against 7 to 13 s over the strip (2 threads).
+# With M1 to M4 closed by one obstruction each below the pin band, the same
+# boxes took 3 to 6 s. The top's global route keeps its nets out of the
+# slice below the band on M1 to M6 anyway (block_keepouts). Layers named in
+# abstract_merged_layers lose every obstruction that ends below the band of
+# abstract_pin_band um along the north edge, and get one rectangle over
+# the rest of the outline; shapes that reach into the band stay.
+proc merge_obstructions {path layers band} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set width {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      break
+    }
+  }
+  if {$width eq ""} {
+    error "no SIZE in $path"
+  }
+  set cut [expr {$height - $band}]
+  set kept {}
+  set dropped 0
+  set merged 0
+  set section none
+  set layer {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+      lappend kept $line
+      foreach merged_layer $layers {
+        lappend kept "    LAYER $merged_layer ;" [format "      RECT 0 0 %.3f %.3f ;" $width $cut]
+        incr merged
+      }
+      continue
+    } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+      set section none
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && $layer in $layers
+              && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]
+              && $y2 <= $cut} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$merged != [llength $layers]} {
+    error "expected one OBS section in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  return $dropped
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $view_dir/$design.lef
   puts "views: [drop_obstructions_inside_pins $view_dir/$design.lef] obstructions inside pins dropped"
+  if {[info exists abstract_merged_layers]} {
+    puts "views: [merge_obstructions $view_dir/$design.lef $abstract_merged_layers $abstract_pin_band]\
+      obstructions on $abstract_merged_layers below the pin band merged"
+  }
 }

@@ -94,6 +94,11 @@ set scan_chains {{scan_in scan_out}}
 set scan_band 2.16
 set sync_first_stage {*sync*stage1*}
 
+# abstract
+# The signal pins lie on M5 along the north edge. Below a band of 2 um
+# there, the abstract closes M1 to M4 with one obstruction each.
+set abstract_merged_layers {M1 M2 M3 M4}
+set abstract_pin_band 2.0
 
 # clock tree, routing and reports
 source flow/pxt_slice/route_settings.tcl
