@@ -93,17 +93,32 @@ report_worst "before repair"
 # Extraction after detailed route gave 144 pins over the slew limit that
 # global-route parasitics had passed, mostly on long nets of high fanout,
 # so the margins here are wider than at placement.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_setup_bounded
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -verbose \
-  -congestion_report_file [file rootname $::env(OUTPUT_DB)]_congestion_repair.rpt
-global_connect
+# The incremental route after repair moves wires, and in run pass-top-6
+# hold at FF went from +10.0 ps, as repair left it, to -47.8 ps, and one
+# pin's slew to 368 ps. A level may ask for further rounds of repair
+# (route_repair_rounds) while hold at either corner or slew still misses.
+set round 1
+while {1} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_setup_bounded
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  set suffix [expr {$round == 1 ? "" : "_$round"}]
+  global_route -end_incremental -verbose \
+    -congestion_report_file [file rootname $::env(OUTPUT_DB)]_congestion_repair$suffix.rpt
+  global_connect
 
-estimate_parasitics -global_routing
-report_worst "after repair"
+  estimate_parasitics -global_routing
+  report_worst "after repair round $round"
+  set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  set slews [sta::max_slew_violation_count]
+  puts [format "repair round %d: hold %.1f ps, %d slew violations" $round $hold $slews]
+  if {$round >= $route_repair_rounds || ($hold >= 0 && $slews == 0)} {
+    break
+  }
+  incr round
+}
 report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
 report_checks -path_delay min -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators

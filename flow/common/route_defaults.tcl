@@ -37,6 +37,7 @@ set repair_setup_args {}
 # repair at global route
 set route_slew_margin 30
 set route_cap_margin 20
+set route_repair_rounds 1
 
 # fill
 # Each Vt has its own implant, so every flavour needs its own filler.

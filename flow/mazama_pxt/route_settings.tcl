@@ -29,6 +29,11 @@ set early_clock_registers {u_clkrst.u_core_sync.sync_out* 250}
 # 737 ps), so the gate is fed from an earlier tap.
 set balanced_clock_gates {u_clkrst.u_axi_gate.u_icg}
 
+# 46 clock pins read over 60 ps of slew at TT in run pass-top-6 (worst
+# 112.2 ps at u_req_path.inject_done), as in the slice before its far
+# sinks were moved to nearer leaf buffers.
+set clock_leaf_reach 40
+
 # repair
 # Setup repair after the tree ran 10 iterations a minute with 1,632
 # endpoints failing in run pass-top-5, and the worst slack, scan_in[3] to
@@ -41,6 +46,7 @@ set balanced_clock_gates {u_clkrst.u_axi_gate.u_icg}
 # left to the ECO's Vt swaps.
 set repair_setup 1
 set repair_setup_endpoint_limit 50
+set route_repair_rounds 3
 
 
 # routing
