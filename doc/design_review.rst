@@ -111,8 +111,8 @@ planned do not exist yet. The fixes are described in the specification.
      - ``ir_drop_pct`` of the routed slice in its sign-off run passes 0.5%
        with M5 straps every 2.7 um (run pass-slice-7), and the routed top's
        sign-off ir passes 2.5% with ideal supplies on its M9 pins (run
-       pass-top-6). Our own script with the bump model reads 3.64% on VDD
-       and 3.76% on VSS at the top, with the slices at 57 mW each, and 1.04%
+       pass-top-7). Our own script with the bump model reads 3.64% on VDD
+       and 3.77% on VSS at the top, with the slices at 57 mW each, and 1.04%
        on the slice's VDD (open, signoff/pending)
    * - 8
      - In revision B tag X is retired, a new request takes X, and the late
@@ -178,9 +178,10 @@ planned do not exist yet. The fixes are described in the specification.
        from the timer giving ``clk_axi`` the slow corner's source latency at
        the fast corner with both corners loaded; the flow now times the AXI
        slave on ``clk`` and its gate is fed from the tap that puts its
-       registers on the mean register (5.2 ps ahead of it at SS). The routed
-       top has 6,519 hold buffers and misses hold by 36.7 ps at FF, in the ID
-       pool's FIFO scan paths (run pass-top-6, open)
+       registers on the mean register (0.6 ps ahead of it at SS, run
+       pass-top-7). The routed top has 7,293 hold buffers; hold passes in
+       func mode at every corner and misses by 9.3 ps at FF in shift mode,
+       on the AXI slave's write data inputs (run pass-top-7, open)
    * - 13
      - Two rows of four 16.72 um SRAMs in a 90 um slice leave two channels of
        11.56 um. Rows shorter than 14 um beside a macro get no taps, and each

@@ -19,3 +19,4 @@ pass-top-5,392acda,mazama_pxt,GDS (ECO left out),-259.6,-142512.4,-31.4,0,8 rout
 pass-top-6,68323b1,mazama_pxt,GDS,-175.0,-60553.1,-36.7,0,0 router markers after 7 iterations,47207,25.6,fresh build from synthesis: clk_axi timed on clk in the flow; clock gates -100 ps and tables -50 ps and 50 ps more uncertainty before the tree; scan_en tile tree; clk_axi gate rehung (its registers -13.2 then -6.9 ps off the mean at the tree); first M5 strap 1.2 um in; abstract without obstructions inside pins; 6519 hold buffers; no setup repair after the tree (142 endpoints over the bound of 50); Vt swaps -199.5 to -175.1 ps; strip utilization 31.6%; slice 3 12 nm past the east edge (routed before 2f54321)
 pass-slice-9,f58b5f2,pxt_slice,GDS,-56.0,-1436.3,9.9,0,0 router markers after the ECO route,26294,,pass-slice-7's routed database with the ECO hold step (83 buffers on 74 endpoints; 3201 nets routed again); sign-off hold passes at SS TT FF but electrical fails (13 clock gate enable pins up to 353 ps against 320 ps); not under the top
 pass-slice-10,e92db5b,pxt_slice,ECO route,-56.8,-1489.4,10.0,0,5975 router markers,26294,,as pass-slice-9 without nets of more than 8 loads in the reroute; DRT-1231 on a scan enable pin and the route run again kept 5975 markers through 20 iterations; not kept
+pass-top-7,8a6dc29,mazama_pxt,GDS,-174.3,-50597.5,0.7,0,0 router markers after the detailed route; sign-off routing check clean in 478 s,48022,25.9,slice abstract closed on M1 to M4 below a 2 um pin band (78316 rectangles against 695911); three rounds of repair at global route (hold -35.7 / -26.5 ps after the first and +16.2 / +4.7 ps after the third at SS / FF; no slew violation); 22 far clock sinks moved and 12 buffered; slice 3 snapped inside the die; detailed route 903 s; 7293 hold buffers; Vt swaps -204.2 to -181.0 ps; sign-off: func hold passes at SS TT FF and shift hold misses by up to 9.3 ps at FF; port skew 76.6 ps on the slice 0 reset register

@@ -13,53 +13,53 @@ ID and Tag on the returning completions. It is built in ASAP7 for 1.06 GHz
 
 ![routed slice, SRAM banks in three rows](runs/pxt_slice_routed.png)
 
-The pictures are the routed top of run pass-top-6 and the routed slice of
+The pictures are the routed top of run pass-top-7 and the routed slice of
 run pass-slice-7 under it (runs/runs.csv), in the outlines frozen with the
 RTL. The design is **not signed off**. Both levels are routed to GDS and
-have had their whole sign-off run in both modes: the slice is open on
-slack alone; the top fails on slack, clock slew, one signal slew, one
-macro placement 12 nm past the die edge and the levels check, and its
-routing check, which takes about 70 minutes for each of three strips, was
-stopped in the second strip with 5 markers found in the first. Each miss
-stands in signoff/pending with its figure (runs/top_pass.rst).
+have had their whole sign-off run in both modes, each recorded in
+runs/signoff.csv: the slice is open on slack alone; the top is open on
+slack (setup at SS, and hold in shift mode), on clocks (one register's
+port skew, 4 clock pins' slew) and on levels, which waits for the slice to
+pass. Its routing, DRC, LVS, electrical and macro checks pass. Each miss
+stands in signoff/pending with its figure (runs/top_pass7.rst).
 
 ## Targets and results
 
 Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
 sign-off run, repeated on the same database in the top's build; top figures
-from run pass-top-6 (stages to global route with the flow of commit
-e92db5b, from detailed route on with that of 68323b1) and its sign-off run
-(runs/signoff.csv, runs/signoff_mazama_pxt.txt, runs/top_pass.rst). A clean
-clone of 68323b1 ran `.ci/run`: 10 passed, 0 failed.
+from run pass-top-7 (flow of commit 8a6dc29, on pass-slice-7's views with
+the abstract of aa5d268) and its sign-off run (runs/signoff.csv,
+runs/signoff_mazama_pxt.txt, runs/top_pass7.rst). A clean clone of 68323b1
+ran `.ci/run`: 10 passed, 0 failed.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -57.0 ps worst setup slack, 86 endpoints | sign-off slack, pass-slice-7 |
 | hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
-| clock, core, top | as above | -175.0 ps, 1,115 endpoints (clock gate enables across the strip, quota values) | sign-off slack, pass-top-6 |
-| hold, top | at SS, TT and FF | -36.7 ps at FF (53 endpoints), -23.4 ps at TT, -2.1 ps at SS in shift mode | sign-off slack, pass-top-6 |
-| flat timing across the levels | as above | setup -248.5 ps at SS (scan_in[3] into slice 3; -51.6 ps inside the slices), hold -36.7 ps at FF | flat-timing, pass-top-6 |
-| clk_axi branch against the clk registers | balanced | AXI registers' mean 676.5 ps against 681.7 ps at SS | final report, pass-top-6 |
-| hold buffers (design review fault 12) | counted | slice 947, top 6,519 | final reports |
-| mutants, top | 26 of 30 and 14 of 20 | passed | sign-off run, pass-top-6 |
+| clock, core, top | as above | -174.3 ps, 1,107 endpoints (clock gate enables across the strip, quota values) | sign-off slack, pass-top-7 |
+| hold, top | at SS, TT and FF | func mode passes at every corner; shift mode -9.3 ps at FF (11 endpoints), -4.1 ps at TT, -1.2 ps at SS | sign-off slack, pass-top-7 |
+| flat timing across the levels | as above | setup -229.5 ps at SS (scan_in[3] into slice 3; -51.5 ps inside the slices), hold -47.3 ps at SS and -20.0 ps at FF on input ports (budgets from a mean that takes in the slices' registers) | flat-timing, pass-top-7 |
+| clk_axi branch against the clk registers | balanced | AXI registers' mean 703.1 ps against 703.7 ps at SS | final report, pass-top-7 |
+| hold buffers (design review fault 12) | counted | slice 947, top 7,293 | final reports |
+| mutants, top | 26 of 30 and 14 of 20 | passed | sign-off run, pass-top-7 |
 | mutants, slice | 26 of 30 and 14 of 20 | passed (2 of 2 items) | sign-off run of the slice |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off runs |
 | throughput, requests | at least 95% of cycles | 100% | bench run test=workload |
 | throughput, completions | at least 95% of cycles | 100% | bench run test=workload |
 | request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | slice 13.4%, top 12.3% | targets-slice, targets-top |
+| SLVT share | at most 35% of cells | slice 13.4%, top 12.1% | targets-slice, targets-top |
 | slice utilization | 50% (revision A) | 51.9% routed (46.4% placed), 95.04 x 156.06 um | targets-slice, pass-slice-7 |
-| top utilization | 40% to 60% of the strip | 31.6% of the strip (25.6% of the core left by the macros) | targets-top, pass-top-6 |
-| top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-6 |
-| channels between slices | at most 12 um | 10.03 to 10.08 um | targets-top, pass-top-6 |
+| top utilization | 40% to 60% of the strip | 31.9% of the strip (25.9% of the core left by the macros) | targets-top, pass-top-7 |
+| top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-7 |
+| channels between slices | at most 12 um | 9.98 to 10.08 um | targets-top, pass-top-7 |
 | static IR drop, slice | 0.5% | within 0.5% (sign-off); 1.04% VDD and 1.32% VSS by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-7 |
-| static IR drop, top | 2.5% | within 2.5% (sign-off, ideal supplies on M9); 3.64% VDD and 3.76% VSS by our own script with the bump model | sign-off ir; ir-top, pass-top-6 |
+| static IR drop, top | 2.5% | within 2.5% (sign-off, ideal supplies on M9); 3.64% VDD and 3.77% VSS by our own script with the bump model | sign-off ir; ir-top, pass-top-7 |
 | scan chains | shift through every chain | slice: 3,224 flops pass; top: 8 chains, 19,405 flops (slices included) pass | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | slice clean; top: LVS and DRC (177 of 882 windows) pass, the routing check found 5 M3 markers on the first of its three strips and was stopped in the second | sign-off runs |
-| slew, clock slew | 320 ps, 60 ps at TT | slice within both; top 1 pin at 373.9 ps, 46 clock pins over 60 ps (112.2 ps) | sign-off electrical, clocks |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the 177 of 882 windows drawn at the top) | sign-off runs, pass-slice-7 and pass-top-7 |
+| slew, clock slew | 320 ps, 60 ps at TT | slice within both; top: slew within, 4 clock pins over 60 ps (72.0 ps) | sign-off electrical, clocks |
 | four-state simulation | no unknown control output after reset | pass | make xprop |
-| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, 27 checks pass); top not signed off: 22 checks pass (power and ir in a run of their own), electrical, slack, clocks, macros and levels fail, routing and record unfinished | runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt |
+| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, 27 checks pass); top: 23 checks pass, open on slack, clocks and levels (its run also failed 4 checks only on pending rows left with nothing to cover, since removed) | runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt |
 
 ## Status
 
@@ -75,10 +75,12 @@ Closed:
 - constraints for both levels in modes func and shift
 - the first full pass: both levels routed to GDS with their hand-off views
   (`make handoff`: GDS, LEF, Liberty a corner, netlist, SPEF, SDC), the
-  whole sign-off run at both levels in both modes (at the top, the routing
-  check reached the first of its three strips), and the own checks run
-  on the routed netlists (flat timing, scan shift, IR drop, targets) and
-  on the RTL (four-state simulation); runs/top_pass.rst
+  whole sign-off run at both levels in both modes, recorded in
+  runs/signoff.csv, and the own checks run on the routed netlists (flat
+  timing, scan shift, IR drop, targets) and on the RTL (four-state
+  simulation); runs/top_pass.rst, runs/top_pass7.rst
+- the slice abstract closes M1 to M4 below its pin band, which took the
+  top's sign-off routing check from 72 minutes a strip to 8 minutes in all
 - top clock tree: the slices on a balanced trunk of their own, the top's
   tree delayed to trail them by their latency, the reset synchronizer's
   output clocked early, and the clk_axi gate fed from the tap that puts
@@ -89,20 +91,21 @@ Closed:
   the own checks
 
 Open (signoff/pending):
-- the top's setup (-175.0 ps): clock gate enables of the ID pool fed from
+- the top's setup (-174.3 ps): clock gate enables of the ID pool fed from
   the request input stage across the strip, and the quota's cap and
   reserve values from its adjust register; setup repair after the tree
   does not end in reasonable time with more than 50 failing endpoints
-- the top's hold (-36.7 ps at FF): the ECO's hold step is written and was
-  tried on the slice (run pass-slice-9: hold passes at every corner, but 13
-  clock gate enable pins go over the slew limit), and is off at both levels
-- the top's clock pin slew at TT (46 pins) and one signal pin's slew; slice
-  3 stands 12 nm past the east edge (the flow is fixed, not yet rebuilt)
-- the top's strip utilization (31.6% against 40% to 60%) and our own IR
-  figure (3.64% against 2.5%)
-- the top's routing check: 5 M3 markers on the first strip, the other two
-  strips not checked yet; levels, which reads that no slice run judged the
-  slice's GDS; no row for the top in runs/signoff.csv yet
+- the top's hold in shift mode (-9.3 ps at FF, s_axi_wdata into the AXI
+  slave), which the flow, timing the slave on clk, does not see; the ECO's
+  hold step is written and was tried on the slice (run pass-slice-9: hold
+  passes at every corner, but 13 clock gate enable pins go over the slew
+  limit), and is off at both levels
+- the top's clocks: port skew 76.6 ps on the slice 0 reset register (47.2
+  ps allowed) and 4 clock pins over 60 ps at TT (72.0 ps), both from one
+  far register buffered off a leaf net
+- the top's strip utilization (31.9% against 40% to 60%) and our own IR
+  figure (3.64% VDD, 3.77% VSS against 2.5%)
+- levels, which waits for the slice's own run to pass
 - slice setup -57.0 ps in the SEC-DED stage, where the SRAMs are clocked no
   more than 19 ps ahead of the registers against the planned 50 ps, and
   hold -7.2 ps at FF in the free-row search
