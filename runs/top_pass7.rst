@@ -192,6 +192,8 @@ Own checks on pass-top-7
   is timed on the functional budget, which the flow does not aim at.
   Inside the slices, as in the slice's own run: setup -51.5 ps (SEC-DED
   stage) and hold -5.4 ps at FF (free-row search).
+- ``make scan-sim-top``: PASS, 8 chains, 19,405 flops with the slices'
+  chains, the longest 3,224, 6,476 shift cycles (27 minutes).
 - ``make targets-top``: FAIL on the strip utilization alone (31.9% against
   40% to 60%); SLVT 12.1%, aspect ratio 1.98, channels 10.03, 10.08 and
   9.98 um, layers, all pass.
