@@ -5,8 +5,14 @@
 # buffer 140 um away, and its clock pin slew reached 122 ps at TT against
 # 60 ps. A sink farther than clock_leaf_reach from its leaf buffer moves to
 # the nearest leaf buffer of the same tree, the buffers between it and its
-# gate or port being the same kind, and one that is still that far gets a
-# buffer beside it.
+# gate or port being the same kind. One that is still that far leaves the
+# tree when the tree is ungated: it is returned, to be fed like a macro
+# from the tap that puts it on the mean register. Hung on the nearest leaf
+# by a buffer beside it (run pass-top-7), the slice 0 reset register drew
+# 86 um of wire from its leaf net, reached the edge 76.6 ps after the mean
+# port register at SS (47.2 ps allowed), and its neighbour on that leaf saw
+# 72 ps of clock slew at TT. One behind a clock gate still gets a buffer
+# beside it, fed from the nearest leaf.
 
 proc clock_tree_root {net} {
   while {1} {
@@ -60,6 +66,7 @@ proc move_far_clock_sinks {block reach buffer_master} {
 
   set moved 0
   set added 0
+  set tap_fed {}
   dict for {root group} $leaves {
     if {[llength $group] < 2} {
       continue
@@ -90,8 +97,14 @@ proc move_far_clock_sinks {block reach buffer_master} {
             [$best getName] [expr {double($best_distance) / $dbu}]]
           incr moved
         }
-        # A sink that no leaf buffer reaches gets a buffer of its own beside it.
-        if {$best_distance > $limit} {
+        # A sink that no leaf buffer reaches leaves an ungated tree, or gets
+        # a buffer of its own beside it behind a gate.
+        if {$best_distance > $limit && [string match port:* $root]} {
+          $sink disconnect
+          lappend tap_fed $sink
+          puts [format "clock leaves: %s off the tree, %.1f um from %s" [[$sink getInst] getName] \
+            [expr {double($best_distance) / $dbu}] [$best getName]]
+        } elseif {$best_distance > $limit} {
           set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] \
             clock_leaf_buffer_$added]
           set buffered [odb::dbNet_create $block clock_leaf_$added]
@@ -109,5 +122,7 @@ proc move_far_clock_sinks {block reach buffer_master} {
       }
     }
   }
-  puts "clock leaves: $moved sinks beyond $reach um of their leaf buffer moved, $added buffered"
+  puts "clock leaves: $moved sinks beyond $reach um of their leaf buffer moved, $added buffered,\
+    [llength $tap_fed] off the tree"
+  return $tap_fed
 }

@@ -61,7 +61,10 @@ clock_tree_synthesis -sink_clustering_enable \
 
 if {[info exists clock_leaf_reach]} {
   source flow/common/clock_leaves.tcl
-  move_far_clock_sinks $block $clock_leaf_reach $macro_clock_buffer
+  foreach pin [move_far_clock_sinks $block $clock_leaf_reach $macro_clock_buffer] {
+    lappend buffered_macro_pins $pin
+    dict set pin_leads [[$pin getInst] getName] 0
+  }
 }
 
 # Port budgets follow the tree from here.
