@@ -178,10 +178,10 @@ planned do not exist yet. The fixes are described in the specification.
        from the timer giving ``clk_axi`` the slow corner's source latency at
        the fast corner with both corners loaded; the flow now times the AXI
        slave on ``clk`` and its gate is fed from the tap that puts its
-       registers on the mean register (0.6 ps ahead of it at SS, run
-       pass-top-7). The routed top has 7,293 hold buffers; hold passes in
-       func mode at every corner and misses by 9.3 ps at FF in shift mode,
-       on the AXI slave's write data inputs (run pass-top-7, open)
+       registers on the mean register (5.7 ps ahead of it at SS, run
+       pass-top-8). The routed top has 6,877 hold buffers; hold passes in
+       func mode at every corner and misses by 9.9 ps at FF in shift mode,
+       on the AXI slave's write data inputs (run pass-top-8, open)
    * - 13
      - Two rows of four 16.72 um SRAMs in a 90 um slice leave two channels of
        11.56 um. Rows shorter than 14 um beside a macro get no taps, and each

@@ -20,3 +20,5 @@ pass-top-6,68323b1,mazama_pxt,GDS,-175.0,-60553.1,-36.7,0,0 router markers after
 pass-slice-9,f58b5f2,pxt_slice,GDS,-56.0,-1436.3,9.9,0,0 router markers after the ECO route,26294,,pass-slice-7's routed database with the ECO hold step (83 buffers on 74 endpoints; 3201 nets routed again); sign-off hold passes at SS TT FF but electrical fails (13 clock gate enable pins up to 353 ps against 320 ps); not under the top
 pass-slice-10,e92db5b,pxt_slice,ECO route,-56.8,-1489.4,10.0,0,5975 router markers,26294,,as pass-slice-9 without nets of more than 8 loads in the reroute; DRT-1231 on a scan enable pin and the route run again kept 5975 markers through 20 iterations; not kept
 pass-top-7,8a6dc29,mazama_pxt,GDS,-174.3,-50597.5,0.7,0,0 router markers after the detailed route; sign-off routing check clean in 478 s,48022,25.9,slice abstract closed on M1 to M4 below a 2 um pin band (78316 rectangles against 695911); three rounds of repair at global route (hold -35.7 / -26.5 ps after the first and +16.2 / +4.7 ps after the third at SS / FF; no slew violation); 22 far clock sinks moved and 12 buffered; slice 3 snapped inside the die; detailed route 903 s; 7293 hold buffers; Vt swaps -204.2 to -181.0 ps; sign-off: func hold passes at SS TT FF and shift hold misses by up to 9.3 ps at FF; port skew 76.6 ps on the slice 0 reset register
+pass-top-8,30d7950,mazama_pxt,GDS,-119.8,-24821.2,2.6,0,0 router markers after the detailed route; sign-off routing check clean,47572,25.8,pass-top-7 from its clock tree on with far sinks of ungated trees fed from a tap at the mean (9 sinks; 3 behind gates buffered as before); detailed route 830 s; 6877 hold buffers; Vt swaps -181.1 to -120.0 ps in seven rounds; sign-off OPEN: setup -107.9 ps at SS (890 endpoints) and passes at TT; func hold passes at SS TT FF; shift hold -9.9 ps at FF; port skew passes; 22 clock pins over 60 ps at TT on one leaf net
+pass-top-9,30d7950,mazama_pxt,GDS,-146.9,-31407.4,-14.0,0,0 router markers after the detailed route,47855,25.8,pass-top-8 with the slices' eight reset registers also fed from taps at the mean (early_clock_registers u_clkrst.g_slice_reset* at lead 0; setting not committed); 6 sinks moved and 2 fed from taps at the tree; hold at FF -15.9 ps left at global route (RSZ-0064 on scan paths between quota registers behind different gates); 7130 hold buffers; largest clock pin slew 101.6 ps at SS at u_cpl_path.lk_valid[3]; not kept and not signed off

@@ -5,9 +5,11 @@ This record follows runs/top_pass.rst. Run pass-top-7 rebuilds the top
 from its floorplan on the slice of run pass-slice-7 (same GDS, same timing
 models) with a new slice abstract, three rounds of repair at global route
 and far clock sinks moved, and takes it through the whole sign-off run
-with ``--record``. Top stages ran with 8 threads (``NUM_CORES=8``); the
-top's synthesis was run again and its netlist is byte for byte that of
-pass-top-6.
+with ``--record``. Runs pass-top-8 and pass-top-9 start from its detailed
+placement with changes to the clock tree (sections below); pass-top-8 is
+the top's current result, and runs/signoff.csv holds its sign-off figures.
+Top stages ran with 8 threads (``NUM_CORES=8``); the top's synthesis was
+run again and its netlist is byte for byte that of pass-top-6.
 
 Why the abstract changed
 ------------------------
@@ -114,7 +116,8 @@ check took 478 s against 72 minutes a strip before, and found no marker),
 LVS, DRC on the 177 of 882 windows drawn, macros (every macro inside the
 die), electrical, equivalence, gate-level simulation, crossings, grid,
 power, ir, the bench, coverage and the mutants. It wrote 16 figures to
-runs/signoff.csv. Open, each under its pending row:
+runs/signoff.csv (since replaced by pass-top-8's). Open, each under its
+pending row:
 
 - ``slack``: setup -174.3 ps at SS on 1,107 endpoints (TNS -50.5 ns), the
   ID pool's write clock gate enable from the request input stage; setup
@@ -200,3 +203,80 @@ Own checks on pass-top-7
 - ``make ir-top``: FAIL, 22.90 mV (3.64%) on VDD and 23.72 mV (3.77%) on
   VSS against 2.5%, as in pass-top-6; the worst VSS node lies in slice 0's
   footprint.
+
+Run pass-top-8: far clock sinks fed from a tap
+----------------------------------------------
+
+Pass-top-7's port skew came from the slice 0 reset register, which no leaf
+buffer reached within 40 um: it got a buffer beside it, hung on its
+nearest leaf net by 86.4 um of wire, saw the edge 76.6 ps after the mean
+port register, and that wire slowed the clock slew of its neighbours on
+the leaf. From commit 30d7950 such a sink of an ungated tree leaves the
+tree and is fed like a macro, by a buffer of its own from the tap that puts
+it on the mean register; behind a clock gate it is still buffered from
+its nearest leaf. Pass-top-8 is pass-top-7 from its clock tree on with
+that change (9 sinks fed from taps, 3 behind gates buffered).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree (905 s)
+     - 5,923 hold buffers; after repair setup -124.6 ps, hold +16.5 ps
+       (SS) and +8.7 ps (FF)
+   * - global route (607 s), no overflow
+     - setup -294.4 ps before repair, -237.2 ps after three rounds; hold
+       +20.0 / +8.9 ps (SS / FF), no slew violation
+   * - detailed route (830 s)
+     - 0 markers
+   * - ECO (Vt swaps, 83 s)
+     - setup -181.1 to -120.0 ps in seven rounds
+   * - final report
+     - func: setup -119.8 ps (TNS -24.8 ns) and hold +12.2 ps at SS, setup
+       +79.7 ps and hold +2.6 ps at FF; shift: hold +13.8 ps at SS and
+       +3.1 ps at FF; 6,877 hold buffers; 47,572 cells, SLVT 12.3%; 25.8%
+       of the core left by the macros
+
+Its whole sign-off run (``-j 8 --record``) is OPEN: 26 checks pass
+(routing, DRC, LVS, electrical, macros and the rest); open on
+
+- ``slack``: setup -107.9 ps at SS on 890 endpoints (TNS -24.7 ns), the
+  worst ``scan_in[3]`` into slice 3 on its functional budget, then the
+  clock gate enables of the ID pool's write registers and the completion
+  queue (about -105 ps); setup at TT passes; hold in shift mode -3.2 ps at
+  SS, -7.5 ps at TT and -9.9 ps at FF (16 endpoints), ``s_axi_wdata`` into
+  ``request_data``; hold in func mode passes at every corner.
+- ``clocks``: port skew passes at every corner; 22 clock pins over 60 ps
+  at TT, worst 96.0 ps at ``u_cpl_path.lk_valid[2]``, all on one leaf net
+  (``clknet_leaf_5_clk_regs``, 30 sinks, 109.6 ps at SS) that spans the ID
+  pool's FIFO registers, the completion path and the reset registers of
+  slices 1 to 3.
+- ``levels``, as before.
+
+The setup gain over pass-top-7 (-107.9 against -174.3 ps) comes with a
+different tree below the trunk and a mean register 26 ps earlier at SS
+(677.3 against 703.7 ps); it is not known how much of it the change
+itself makes. The own checks (flat timing, scan shift, targets, IR) were
+not run again on pass-top-8; the figures above under pass-top-7 stand
+for that run only.
+
+Run pass-top-9: the slices' reset registers fed from taps (not kept)
+--------------------------------------------------------------------
+
+Pass-top-9 took pass-top-8 from its clock tree on with the slices' eight
+reset registers also fed from taps at the mean register, before the tree
+was built (``early_clock_registers`` naming ``u_clkrst.g_slice_reset*`` at a
+lead of 0; the setting was not committed). The tree then had 6 sinks to
+move and 2 to feed from taps, but hold at FF stayed at -15.9 ps after the
+three repair rounds at global route (RSZ-0064, scan paths between quota
+registers behind different gates, 84 ps apart), and the final report read
+setup -146.9 ps at SS, hold -14.0 ps at FF and 7,130 hold buffers. The
+largest clock pin slew was still 101.6 ps at SS, now at
+``u_cpl_path.lk_valid[3]``: the completion path's per-slice lookup valid
+registers also stand beside the slices' pins across the strip and share a
+leaf. The run was not signed off and is not kept; pass-top-8 stands as
+the top's result. Next: feed every register that drives a slice pin from
+a tap (or cluster those registers by slice before the tree), and mend
+hold endpoints that repair leaves (RSZ-0064) with a delay cell on the
+load pin.

@@ -13,42 +13,45 @@ ID and Tag on the returning completions. It is built in ASAP7 for 1.06 GHz
 
 ![routed slice, SRAM banks in three rows](runs/pxt_slice_routed.png)
 
-The pictures are the routed top of run pass-top-7 and the routed slice of
+The pictures are the routed top of run pass-top-8 and the routed slice of
 run pass-slice-7 under it (runs/runs.csv), in the outlines frozen with the
 RTL. The design is **not signed off**. Both levels are routed to GDS and
 have had their whole sign-off run in both modes, each recorded in
 runs/signoff.csv: the slice is open on slack alone; the top is open on
-slack (setup at SS, and hold in shift mode), on clocks (one register's
-port skew, 4 clock pins' slew) and on levels, which waits for the slice to
-pass. Its routing, DRC, LVS, electrical and macro checks pass. Each miss
-stands in signoff/pending with its figure (runs/top_pass7.rst).
+slack (setup at SS, and hold in shift mode), on clocks (22 clock pins'
+slew on one leaf net) and on levels, which waits for the slice to pass.
+Its routing, DRC, LVS, electrical and macro checks pass, and 26 of its
+checks in all. Each miss stands in signoff/pending with its figure
+(runs/top_pass7.rst).
 
 ## Targets and results
 
 Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
 sign-off run, repeated on the same database in the top's build; top figures
-from run pass-top-7 (flow of commit 8a6dc29, on pass-slice-7's views with
+from run pass-top-8 (flow of commit 30d7950, on pass-slice-7's views with
 the abstract of aa5d268) and its sign-off run (runs/signoff.csv,
-runs/signoff_mazama_pxt.txt, runs/top_pass7.rst). A clean clone of 68323b1
-ran `.ci/run`: 10 passed, 0 failed.
+runs/signoff_mazama_pxt.txt, runs/top_pass7.rst); the top's own checks
+(flat timing, scan shift, targets, IR) come from run pass-top-7, the same
+design up to its clock tree, and were not run again on pass-top-8. A
+clean clone of 30d7950 ran `.ci/run`: 10 passed, 0 failed (about 21 minutes of steps, beside a routing run).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | -57.0 ps worst setup slack, 86 endpoints | sign-off slack, pass-slice-7 |
 | hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
-| clock, core, top | as above | -174.3 ps, 1,107 endpoints (clock gate enables across the strip, quota values) | sign-off slack, pass-top-7 |
-| hold, top | at SS, TT and FF | func mode passes at every corner; shift mode -9.3 ps at FF (11 endpoints), -4.1 ps at TT, -1.2 ps at SS | sign-off slack, pass-top-7 |
+| clock, core, top | as above | -107.9 ps at SS, 890 endpoints (scan_in[3] into slice 3 on its functional budget, clock gate enables across the strip, quota values); passes at TT | sign-off slack, pass-top-8 |
+| hold, top | at SS, TT and FF | func mode passes at every corner; shift mode -9.9 ps at FF (16 endpoints), -7.5 ps at TT, -3.2 ps at SS | sign-off slack, pass-top-8 |
 | flat timing across the levels | as above | setup -229.5 ps at SS (scan_in[3] into slice 3; -51.5 ps inside the slices), hold -47.3 ps at SS and -20.0 ps at FF on input ports (budgets from a mean that takes in the slices' registers) | flat-timing, pass-top-7 |
-| clk_axi branch against the clk registers | balanced | AXI registers' mean 703.1 ps against 703.7 ps at SS | final report, pass-top-7 |
-| hold buffers (design review fault 12) | counted | slice 947, top 7,293 | final reports |
-| mutants, top | 26 of 30 and 14 of 20 | passed | sign-off run, pass-top-7 |
+| clk_axi branch against the clk registers | balanced | AXI registers' mean 671.6 ps against 677.3 ps at SS | final report, pass-top-8 |
+| hold buffers (design review fault 12) | counted | slice 947, top 6,877 | final reports, pass-slice-7 and pass-top-8 |
+| mutants, top | 26 of 30 and 14 of 20 | passed | sign-off run, pass-top-8 |
 | mutants, slice | 26 of 30 and 14 of 20 | passed (2 of 2 items) | sign-off run of the slice |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off runs |
 | throughput, requests | at least 95% of cycles | 100% | bench run test=workload |
 | throughput, completions | at least 95% of cycles | 100% | bench run test=workload |
 | request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | slice 13.4%, top 12.1% | targets-slice, targets-top |
+| SLVT share | at most 35% of cells | slice 13.4%, top 12.1% (12.3% in pass-top-8's final report) | targets-slice, targets-top (pass-top-7) |
 | slice utilization | 50% (revision A) | 51.9% routed (46.4% placed), 95.04 x 156.06 um | targets-slice, pass-slice-7 |
 | top utilization | 40% to 60% of the strip | 31.9% of the strip (25.9% of the core left by the macros) | targets-top, pass-top-7 |
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-7 |
@@ -56,10 +59,11 @@ ran `.ci/run`: 10 passed, 0 failed.
 | static IR drop, slice | 0.5% | within 0.5% (sign-off); 1.04% VDD and 1.32% VSS by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-7 |
 | static IR drop, top | 2.5% | within 2.5% (sign-off, ideal supplies on M9); 3.64% VDD and 3.77% VSS by our own script with the bump model | sign-off ir; ir-top, pass-top-7 |
 | scan chains | shift through every chain | slice: 3,224 flops pass; top: 8 chains, 19,405 flops (slices included) pass | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the 177 of 882 windows drawn at the top) | sign-off runs, pass-slice-7 and pass-top-7 |
-| slew, clock slew | 320 ps, 60 ps at TT | slice within both; top: slew within, 4 clock pins over 60 ps (72.0 ps) | sign-off electrical, clocks |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the 177 of 882 windows drawn at the top) | sign-off runs, pass-slice-7 and pass-top-8 |
+| slew, clock slew | 320 ps, 60 ps at TT | slice within both; top: slew within, 22 clock pins over 60 ps on one leaf net (96.0 ps) | sign-off electrical, clocks, pass-top-8 |
+| port skew | registers on port paths within 47.2 ps of their mean | slice and top pass | sign-off clocks, pass-top-8 |
 | four-state simulation | no unknown control output after reset | pass | make xprop |
-| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, 27 checks pass); top: 23 checks pass, open on slack, clocks and levels (its run also failed 4 checks only on pending rows left with nothing to cover, since removed) | runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt |
+| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, 27 checks pass); top OPEN (slack, clocks, levels; 26 checks pass) | runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt |
 
 ## Status
 
@@ -91,18 +95,21 @@ Closed:
   the own checks
 
 Open (signoff/pending):
-- the top's setup (-174.3 ps): clock gate enables of the ID pool fed from
-  the request input stage across the strip, and the quota's cap and
-  reserve values from its adjust register; setup repair after the tree
-  does not end in reasonable time with more than 50 failing endpoints
-- the top's hold in shift mode (-9.3 ps at FF, s_axi_wdata into the AXI
+- the top's setup (-107.9 ps): scan_in[3] into slice 3 on its functional
+  budget, clock gate enables of the ID pool and the completion queue fed
+  across the strip, and the quota's cap and reserve values from its adjust
+  register; setup repair after the tree does not end in reasonable time
+  with more than 50 failing endpoints
+- the top's hold in shift mode (-9.9 ps at FF, s_axi_wdata into the AXI
   slave), which the flow, timing the slave on clk, does not see; the ECO's
   hold step is written and was tried on the slice (run pass-slice-9: hold
   passes at every corner, but 13 clock gate enable pins go over the slew
   limit), and is off at both levels
-- the top's clocks: port skew 76.6 ps on the slice 0 reset register (47.2
-  ps allowed) and 4 clock pins over 60 ps at TT (72.0 ps), both from one
-  far register buffered off a leaf net
+- the top's clock slew: 22 clock pins over 60 ps at TT (96.0 ps), all on
+  one leaf net whose registers stand beside the slices' pins across the
+  strip; feeding the slices' reset registers from taps (run pass-top-9)
+  moved the worst pin to the next such register and cost hold, and was not
+  kept
 - the top's strip utilization (31.9% against 40% to 60%) and our own IR
   figure (3.64% VDD, 3.77% VSS against 2.5%)
 - levels, which waits for the slice's own run to pass
