@@ -257,9 +257,68 @@ Its whole sign-off run (``-j 8 --record``) is OPEN: 26 checks pass
 The setup gain over pass-top-7 (-107.9 against -174.3 ps) comes with a
 different tree below the trunk and a mean register 26 ps earlier at SS
 (677.3 against 703.7 ps); it is not known how much of it the change
-itself makes. The own checks (flat timing, scan shift, targets, IR) were
-not run again on pass-top-8; the figures above under pass-top-7 stand
-for that run only.
+itself makes.
+
+Own checks on pass-top-8, run after its sign-off:
+
+- ``make flat-timing``, worst slack in ps (failing endpoints):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode, corner, check
+       - all
+       - inside a slice
+       - top and slice
+       - top only
+     * - func, SS, setup
+       - -160.8 (1,224)
+       - -51.6 (336)
+       - -160.8 (12)
+       - -105.6 (876)
+     * - func, SS, hold
+       - -47.1 (7)
+       - +7.6
+       - -4.5 (1)
+       - -47.1 (6)
+     * - func, FF, setup
+       - +28.1
+       - +239.0
+       - +28.1
+       - +236.4
+     * - func, FF, hold
+       - -19.2 (238)
+       - -5.5 (36)
+       - -1.8 (5)
+       - -19.2 (197)
+     * - shift, SS, setup / hold
+       - +232.2 / -65.4 (6)
+       -
+       -
+       -
+     * - shift, FF, setup / hold
+       - +483.2 / -22.2 (7)
+       -
+       -
+       -
+
+  Setup: ``scan_in[3]`` into slice 3 (-160.8 ps), ``u_slice0/lk_resp_status[1]``
+  into the completion queue's clock gate enables (-107.9 ps), and top only
+  the request input stage into the ID pool's write gate (-105.6 ps). Hold
+  at SS between the levels: ``u_slice1/free_id[7]`` into an ID pool FIFO
+  register (-4.5 ps), which sign-off's top run, with the slices as models,
+  passes; top only, the input ports as in pass-top-7.
+- ``make scan-sim-top``: PASS, 8 chains, 19,405 flops, 6,476 shift cycles
+  (29 minutes).
+- ``make targets-top``: FAIL on the strip utilization alone (31.8%); SLVT
+  12.3% (5,845 of 47,572 cells), aspect ratio 1.98, channels 10.03, 10.08
+  and 9.98 um, layers, all pass.
+- ``make ir-top``: FAIL, 22.90 mV (3.64%) on VDD and 23.72 mV (3.77%) on
+  VSS against 2.5%, as in pass-top-7.
+- ``make handoff``: the top's GDS, LEF, Liberty at slow, typical and fast
+  (each in a session of its own), netlist, SPEF and SDC. The top's own
+  abstract keeps every shape (56 MB); it is not closed below its pins as
+  the slice's is.
 
 Run pass-top-9: the slices' reset registers fed from taps (not kept)
 --------------------------------------------------------------------

@@ -30,10 +30,8 @@ Slice figures come from run pass-slice-7 (flow of commit 5896201) and its
 sign-off run, repeated on the same database in the top's build; top figures
 from run pass-top-8 (flow of commit 30d7950, on pass-slice-7's views with
 the abstract of aa5d268) and its sign-off run (runs/signoff.csv,
-runs/signoff_mazama_pxt.txt, runs/top_pass7.rst); the top's own checks
-(flat timing, scan shift, targets, IR) come from run pass-top-7, the same
-design up to its clock tree, and were not run again on pass-top-8. A
-clean clone of 30d7950 ran `.ci/run`: 10 passed, 0 failed (about 21 minutes of steps, beside a routing run).
+runs/signoff_mazama_pxt.txt, runs/top_pass7.rst), and the own checks on
+it. A clean clone of 30d7950 ran `.ci/run`: 10 passed, 0 failed (about 21 minutes of steps, beside a routing run).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +39,7 @@ clean clone of 30d7950 ran `.ci/run`: 10 passed, 0 failed (about 21 minutes of s
 | hold, slice | at SS, TT and FF | -7.2 ps at FF (9 endpoints), -3.6 ps at TT | sign-off slack, pass-slice-7 |
 | clock, core, top | as above | -107.9 ps at SS, 890 endpoints (scan_in[3] into slice 3 on its functional budget, clock gate enables across the strip, quota values); passes at TT | sign-off slack, pass-top-8 |
 | hold, top | at SS, TT and FF | func mode passes at every corner; shift mode -9.9 ps at FF (16 endpoints), -7.5 ps at TT, -3.2 ps at SS | sign-off slack, pass-top-8 |
-| flat timing across the levels | as above | setup -229.5 ps at SS (scan_in[3] into slice 3; -51.5 ps inside the slices), hold -47.3 ps at SS and -20.0 ps at FF on input ports (budgets from a mean that takes in the slices' registers) | flat-timing, pass-top-7 |
+| flat timing across the levels | as above | setup -160.8 ps at SS (scan_in[3] into slice 3; -51.6 ps inside the slices, -105.6 ps top only), hold -47.1 ps at SS and -19.2 ps at FF on input ports (budgets from a mean that takes in the slices' registers), -4.5 ps at SS from slice 1 into the ID pool | flat-timing, pass-top-8 |
 | clk_axi branch against the clk registers | balanced | AXI registers' mean 671.6 ps against 677.3 ps at SS | final report, pass-top-8 |
 | hold buffers (design review fault 12) | counted | slice 947, top 6,877 | final reports, pass-slice-7 and pass-top-8 |
 | mutants, top | 26 of 30 and 14 of 20 | passed | sign-off run, pass-top-8 |
@@ -51,14 +49,14 @@ clean clone of 30d7950 ran `.ci/run`: 10 passed, 0 failed (about 21 minutes of s
 | throughput, completions | at least 95% of cycles | 100% | bench run test=workload |
 | request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | slice 13.4%, top 12.1% (12.3% in pass-top-8's final report) | targets-slice, targets-top (pass-top-7) |
+| SLVT share | at most 35% of cells | slice 13.4%, top 12.3% | targets-slice, targets-top (pass-slice-7, pass-top-8) |
 | slice utilization | 50% (revision A) | 51.9% routed (46.4% placed), 95.04 x 156.06 um | targets-slice, pass-slice-7 |
-| top utilization | 40% to 60% of the strip | 31.9% of the strip (25.9% of the core left by the macros) | targets-top, pass-top-7 |
-| top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-7 |
-| channels between slices | at most 12 um | 9.98 to 10.08 um | targets-top, pass-top-7 |
+| top utilization | 40% to 60% of the strip | 31.8% of the strip (25.8% of the core left by the macros) | targets-top, pass-top-8 |
+| top outline | about 2:1, long side north | 410.3 x 206.8 um | pass-top-8 |
+| channels between slices | at most 12 um | 9.98 to 10.08 um | targets-top, pass-top-8 |
 | static IR drop, slice | 0.5% | within 0.5% (sign-off); 1.04% VDD and 1.32% VSS by our own script at 0.2 activity | sign-off ir; ir-slice, pass-slice-7 |
-| static IR drop, top | 2.5% | within 2.5% (sign-off, ideal supplies on M9); 3.64% VDD and 3.77% VSS by our own script with the bump model | sign-off ir; ir-top, pass-top-7 |
-| scan chains | shift through every chain | slice: 3,224 flops pass; top: 8 chains, 19,405 flops (slices included) pass | scan-sim-slice, scan-sim-top |
+| static IR drop, top | 2.5% | within 2.5% (sign-off, ideal supplies on M9); 3.64% VDD and 3.77% VSS by our own script with the bump model | sign-off ir; ir-top, pass-top-8 |
+| scan chains | shift through every chain | slice: 3,224 flops pass; top: 8 chains, 19,405 flops (slices included) pass | scan-sim-slice, scan-sim-top (pass-top-8) |
 | routing, DRC, LVS | clean | clean at both levels (DRC on the 177 of 882 windows drawn at the top) | sign-off runs, pass-slice-7 and pass-top-8 |
 | slew, clock slew | 320 ps, 60 ps at TT | slice within both; top: slew within, 22 clock pins over 60 ps on one leaf net (96.0 ps) | sign-off electrical, clocks, pass-top-8 |
 | port skew | registers on port paths within 47.2 ps of their mean | slice and top pass | sign-off clocks, pass-top-8 |
@@ -110,8 +108,10 @@ Open (signoff/pending):
   strip; feeding the slices' reset registers from taps (run pass-top-9)
   moved the worst pin to the next such register and cost hold, and was not
   kept
-- the top's strip utilization (31.9% against 40% to 60%) and our own IR
+- the top's strip utilization (31.8% against 40% to 60%) and our own IR
   figure (3.64% VDD, 3.77% VSS against 2.5%)
+- the top's own hand-off abstract keeps every shape (56 MB); it is not
+  closed below its pins as the slice's is
 - levels, which waits for the slice's own run to pass
 - slice setup -57.0 ps in the SEC-DED stage, where the SRAMs are clocked no
   more than 19 ps ahead of the registers against the planned 50 ps, and
