@@ -333,6 +333,28 @@ planned do not exist yet. The fixes are described in the specification.
        buffer holding the same writes, the clock gates read as enables,
        ``scan_en`` low and ``alloc_valid`` high only with
        ``request_pending``
+   * - 47
+     - After routing (run pass-top-14) the top missed setup by 135.4 ps at
+       SS on 1,334 endpoints. Most of them were the quota's headroom
+       registers: their D pins (-80.6 ps) and gate enables (-137.0 ps)
+       from the request input register at the west end, through the
+       request's classification and a source compare, and their D pins
+       from the quota's adjust register through a multiplexer of all 64
+       headroom registers and the shared adders. The register block's
+       limit and home registers (306 endpoints, -58.5 ps) merged a write
+       into a value taken through a 32-way multiplexer behind the request
+       address.
+     - medium
+     - The quota registers the allocation as it registers a release, and a
+       charge waiting there counts in the sign tests, the pool route, the
+       eligibility flops and the register read, so that each output keeps
+       its value in every cycle. Each headroom register adds its own
+       addend to its own value (one up, one down or the limit delta with
+       either), so no step passes a multiplexer of the sources. Each limit
+       and home register in ``pxt_regs`` merges the written bytes into its
+       own value. Routed slack is still to be measured (open).
+     - every bench run at both levels in both revisions, coverage and
+       mutants at the top
 
 Revision B
 ----------
@@ -545,7 +567,8 @@ row 44.
        and a wrapped age is never above the true age, so a late visit only
        delays.
      - bench run test=timeout_interval, with entries of every epoch
-       retired and freed across the wrap and one free held past 8 intervals
+       retired and freed across the wrap, and frees held in slices without
+       a credit while ``cpl_out`` is held
    * - 37
      - Parts 1 to 3 of a 512-byte read had hit when the scanner found the
        entry two intervals old. The text did not say whether a hit that does
@@ -569,7 +592,9 @@ row 44.
        record of rows already reported and would count the row on every
        pass.
      - bench run test=timeout_reset, with a double-bit error in a live row
-       and in a retired row, checked through ``ECC_ERROR_TAG``
+       checked through ``ECC_ERROR_TAG``, and test=timeout_race, with
+       double-bit rows left to the scanner past their timeout. A retired row
+       cannot be made uncorrectable at the ports.
    * - 39
      - The bench checks every header at ``cpl_out``, but the abort's
        Completer ID, Length and other bits, its counter, its latency and its
@@ -618,9 +643,11 @@ row 44.
        31 of ``ECC_ERROR_TAG`` if bits 13:0 name the tag and nothing loads
        the register at that edge.
      - model run lifecycle_b, which finds the case when either half of the
-       fix is taken out, and bench run test=timeout_reset (planned), with
-       ``POISON_FREE`` of a reported tag while its report is on the port,
-       in the top's register and in ``ECC_ERROR_TAG``
+       fix is taken out, and bench run test=ecc, with ``POISON_FREE`` of a
+       tag that ``ECC_ERROR_TAG`` names after a completion and after a scan
+       report, read again after a further scanner pass. A free aimed at a
+       report on the port or in the top's register is planned for
+       test=timeout_reset.
    * - 43
      - The scanner read tag X as due for retire, and X's word then went
        bad. A completion read it with status 3, so ``ECC_ERROR_TAG`` named
@@ -637,10 +664,10 @@ row 44.
        loaded. It frees nothing, so the row stays held and poisoned until
        ``POISON_FREE``.
      - model run lifecycle_b, which finds the case with the new cancel
-       taken out, and the held free when only retires are cancelled, and
-       bench run test=timeout_race (planned), with a double-bit error placed
-       in the row's word after the scan read and read by a completion around
-       the write, and the same with a free of the row held
+       taken out, and the held free when only retires are cancelled. A word
+       that goes bad after the scan read cannot be made at the ports, so the
+       bench (test=timeout_race) reaches only rows written with an error and
+       then timed out, with poisoned lookups across the scanner's report
    * - 44
      - In run pass-slice-b1 the retire register's clock gate missed setup by
        120.4 ps at SS after the tree. Its enable took the scan cancel, which
@@ -675,8 +702,9 @@ row 44.
        ``retire_valid`` from 125.8 ps to 207.4 ps.
      - the four-state run, which drives a slice's ``lk_resp_status`` and
        ``lk_resp_entry`` to X at the top whenever both qualifiers are low
-       (its interval stays 0, so it sends no messages), and a planned phase
-       of bench run test=timeout_race with a completion that ends its
-       request read at the edge of the claim. No bench run of revision B
-       reaches a claim cancelled at its own edge yet, so neither this fix
-       nor the one in row 44 is exercised there.
+       (its interval stays 0, so it sends no messages), and bench run
+       test=ecc, whose poisoned lookups in every other cycle over a scanner
+       pass cancel a report's claim at its own edge. The bench cannot see
+       the cancel at the ports, and a run with counters inside the slice
+       found one. A completion that ends its request read at the edge of
+       a retire's claim is planned for test=timeout_race.

@@ -746,6 +746,18 @@ the waiting release, beside the sign tests. The allocation's source and
 strobe only select it, so the late strobes pass through no more logic on the
 way to the headroom registers than with the sign test alone.
 
+The charge then passes an input register in ``pxt_quota``, as a release
+does. The request input register stands at the west end of the strip, and
+its strobe settles last, after the Type and the home domain are decoded, so
+the headroom registers step one edge later, each adding its own addend (one
+down, one up, or the limit delta, with the step folded in) to its own value.
+A charge waiting in that register already counts in the sign tests, the
+pool route, the eligibility flops and the register read, so every output
+shows the same value in the same cycle as if the headroom had stepped at
+edge 1. For the same reason each limit and home register in ``pxt_regs``
+merges the written bytes into its own value, and the multiplexer behind the
+request address serves only the delta and the read.
+
 Limits, the pool size and the home domains are registers in ``pxt_regs`` on
 ``clk``, and only the core reset resets them. A limit write changes the
 headroom by the difference between the new and the old limit. For example,
@@ -1561,23 +1573,52 @@ The bench has twelve runs at most. Under ``rev=b`` it runs workload, stalls,
 full, quota, regs, ecc, completions and resets with seed 1, with
 ``TIMEOUT_INTERVAL`` at 0 except where a run writes it, and the four runs
 below. The regs run checks the ``ID`` value, the read-back of
-``TIMEOUT_INTERVAL`` and the new registers. In every revision B run the bench
-checks that no request gets both the completion that ends it and an abort,
-or two aborts, that an abort leaves after every restored completion of its
-request, that no completion or abort is lost while ``cpl_out`` stalls, and
-every bit of every abort.
+``TIMEOUT_INTERVAL`` and the new registers. The ecc run also frees a tag
+that ``ECC_ERROR_TAG`` names, once after a completion found it and once
+after the scan reported it, and reads the register against the model, which
+clears the valid bit and keeps the tag. It reads it again after a further
+scanner pass, when no report of the freed tag may have loaded it. It then
+looks up a poisoned row in every other cycle for a whole scanner pass, so
+that the lookup after the scanner's read of the row cancels the report at
+the edge that would load it. In every revision B run the bench checks that
+no request gets both the completion that ends it and an abort, or two
+aborts, that an abort leaves after every restored completion of its request,
+that no completion or abort is lost while ``cpl_out`` stalls, and every bit
+of every abort.
 
 The four runs exist and pass on the current patch (sign-off's bench check
-at the top, 15 of 15 items). Some of the contents below are not yet
-reached. The double-bit error that timeout_race places in the SRAM word is
-not written, because the bench would have to write the SRAM model's array.
-A free held off past eight intervals by a starved slice is not built, since
-the bench cannot see which row is freed. Offsets across the write, resets
-in each cycle of a retire and each cycle of the credit loop are reached by
-random offsets and three reset points only. In the failed-domain drain
-under full completion traffic the bench measured 402 aborts in 16,382
-cycles, one in 41 cycles, against the forced slot in 20 cycles that the
-budgets above assume; the cause is not yet found.
+at the top, 15 of 15 items). Offsets across the write, resets in each cycle
+of a retire and each cycle of the credit loop are reached by random offsets
+and three reset points only.
+
+A word that goes bad after the scanner has read it cannot be made at the
+ports. A word changes only through an entry write, the retired-flag write
+takes no injection, and the bench may not write the SRAM model's array. The
+race of the design review's row 43 is therefore covered by the model run
+lifecycle_b alone. timeout_race writes its errors with ``ECC_INJECT`` into
+the entries of requests that then time out, as described below.
+
+The bench cannot see which row a free names, so it does not follow a single
+free past eight intervals. timeout_interval instead holds ``cpl_out`` while
+retires and frees are both due, so that frees wait in the slices behind
+retires that get no abort slot. In the current run ``TIMEOUT_FREED`` read
+290 before the hold, 293 after its 2,800 cycles and 311 another 800 cycles
+later.
+
+The failed-domain drain of the timeout run is not the case of the budgets
+above. Its 402 tags are few and lie about ten to a bank in each slice, so
+the slices' retires often come one at a time. Under a completion in every
+cycle a slice sends at most one abort in 37 cycles. Its next message
+reaches the top's register 4 edges after a slot is decided for it and must
+then wait 32 cycles, so its next slot comes 37 cycles after the last. One
+abort in 20 cycles therefore needs retires waiting in two or more slices.
+From the second tick the run gives 393 aborts in 12,884 cycles, one in
+32.8. The figure of one in 41 that the run also prints counts from the
+domain's first abort, which comes while its requests still arrive. The run
+test=timeout_drain, which is kept out of the twelve runs because it takes
+170,000 cycles, builds a failed domain of the budgets' size from six
+sources at the reset limits. It drained 6,428 aborts in 128,672 cycles, one
+in 20.0, with ``cpl_in`` taking 95.01% of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1591,21 +1632,30 @@ budgets above assume; the cause is not yet found.
        with ``cpl_out_ready`` low for 1,000 cycles while retires wait. A
        phase with every completion to one slice and dead requests in that
        slice. A mass timeout of a failed domain, printing the accepted share
-       of ``cpl_in`` during the drain. Each abort is checked to leave after
-       the second tick following its request, and before the third when no
-       retire waits and completions are spread over the slices, and no tag
-       is given out again before the tenth tick after its request.
+       of ``cpl_in`` and the spacing of the aborts during the drain, with
+       aborts at least 20 cycles apart and those of one slice at least 37.
+       Each abort is checked to leave after the second tick following its
+       request, and before the third when no retire waits and completions
+       are spread over the slices, and no tag is given out again before the
+       tenth tick after its request.
    * - timeout_race
      - Completions of a timed-out request offered at every cycle offset
        across the retired-flag write, in a slice kept otherwise idle so that
        the scanner's timing is known, with ending and non-ending completions
        and split reads timed out after each of their parts. Credits are
-       returned around the write by varying the abort slots. A double-bit
-       error is placed by the bench in the row's SRAM word after the scan
-       read of a retire and read by a completion at each offset around the
-       write, and the same is done while a free of the row is held. No abort
-       or free may follow for a tag that a completion found poisoned before
-       the write or the free. A last phase makes two rows of one slice
+       returned around the write by varying the abort slots. Each round
+       adds three requests whose entries are written with an error. One has
+       a single-bit error in a field that the abort or the free reads back
+       and races its retire like the others. One has a double-bit error and
+       is looked up in every third cycle across the scanner's pass, so that
+       a lookup of the row follows the scanner's read of it by one or two
+       cycles and can cancel the report as a poisoned lookup. One has a
+       double-bit error and is left to the scanner, and in the first round
+       its report must reach ``ECC_ERROR_TAG`` past the row's timeout.
+       Neither double-bit row may be retired or aborted, and both are then
+       freed through ``POISON_FREE``. The run prints the lookups restored
+       after correction, dropped as retired and dropped as poisoned, and
+       the reports read. A last phase makes two rows of one slice
        uncorrectable while the other slices hold retires behind a stalled
        ``cpl_out``, so that the scanner's reports are taken at the top while
        retires wait; both tags must load ``ECC_ERROR_TAG`` and every dead
@@ -1614,15 +1664,17 @@ budgets above assume; the cause is not yet found.
      - ``TIMEOUT_INTERVAL`` at 0, 1 and 1,048,575, writes under traffic in
        each cycle around a tick, lowering and raising the value with rows
        retired, requests taken in each cycle around a tick, and entries of
-       every epoch retired and freed across the wrap, with one free held off
-       past 8 intervals by a starved slice.
+       every epoch retired and freed across the wrap. ``cpl_out`` is held
+       for 2,800 cycles while retires and frees are due, so that frees wait
+       in slices without a credit, and ``TIMEOUT_FREED`` is read before, at
+       the end of and after the hold.
    * - timeout_reset
      - Entries left in every row before a core reset, with no abort allowed
        for a tag not given out since. A core reset in each cycle of a retire,
        from the scan read to the queue, and in each cycle of the credit loop.
        An AXI reset during a ``TIMEOUT_INTERVAL`` write. A double-bit error
-       in a live row and in a retired row, checked through
-       ``ECC_ERROR_TAG``.
+       in a live row, checked through ``ECC_ERROR_TAG``. A retired row cannot
+       be made uncorrectable at the ports.
 
 The Murphi models of revision B, runs lifecycle_b and pipeline_retire, are
 described under `Protocol models`_. The placed revision B slice must show the

@@ -179,8 +179,10 @@ package pxt_model_pkg;
     int maybe_pool_total;
     bit [13:0] pending_by_source[SOURCES][$];
     bit [31:0] ecc_error_tag;
+    bit [31:0] ecc_error_previous;
     longint ecc_error_edge;
     bit ecc_candidate[TAGS];
+    bit [13:0] ecc_cleared[$];
 
     function new();
       foreach (domain_known[d]) begin
@@ -231,7 +233,9 @@ package pxt_model_pkg;
       maybe_pool_total = 0;
       foreach (pending_by_source[s]) pending_by_source[s].delete();
       ecc_error_tag = 0;
+      ecc_error_previous = 0;
       ecc_error_edge = -1;
+      ecc_cleared.delete();
     endfunction
 
     function void count(counter_e which);
@@ -352,8 +356,7 @@ package pxt_model_pkg;
         poisoned[tag] = 1;
         count(COUNT_ECC_UNCORRECTABLE);
         count(COUNT_CPL_DROP_POISON);
-        ecc_error_tag = {1'b1, 17'b0, tag};
-        ecc_error_edge = lookup_edge;
+        error_tag_load(tag, lookup_edge);
         return OUTCOME_DROP_POISON;
       end
       if (retired[tag] || entry_domain[tag] != dom) begin
@@ -530,8 +533,44 @@ package pxt_model_pkg;
     endfunction
 
     function void poison_free(bit [31:0] data, longint at_edge);
-      free_tag(data[13:0], at_edge);
+      bit [13:0] tag = data[13:0];
+      free_tag(tag, at_edge);
       if (data[31]) give_back(data[20:16], data[24]);
+      error_tag_free(tag, at_edge);
+    endfunction
+
+    // ECC_ERROR_TAG as loaded by a completion that found the tag uncorrectable
+    function void error_tag_load(bit [13:0] tag, longint at_edge);
+      ecc_error_previous = ecc_error_tag;
+      ecc_error_tag = {1'b1, 17'b0, tag};
+      ecc_error_edge = at_edge;
+      ecc_cleared.delete();
+    endfunction
+
+    // A scan report that the bench saw in the register
+    function void error_tag_reported(bit [13:0] tag, longint at_edge);
+      ecc_error_previous = ecc_error_tag;
+      ecc_error_tag = {1'b1, 17'b0, tag};
+      ecc_error_edge = at_edge;
+      ecc_cleared.delete();
+    endfunction
+
+    // POISON_FREE clears the valid bit when the register names the tag, and no report of
+    // the tag loads it afterwards. A scan report of the tag may have loaded the register
+    // unseen by the model, so the cleared value stays possible for that tag as well.
+    function void error_tag_free(bit [13:0] tag, longint at_edge);
+      if (ecc_error_tag[31] && ecc_error_tag[13:0] == tag) begin
+        ecc_error_previous = ecc_error_tag;
+        ecc_error_tag[31] = 0;
+        ecc_error_edge = at_edge;
+      end
+      if (ecc_candidate[tag]) ecc_cleared.push_back(tag);
+      ecc_candidate[tag] = 0;
+    endfunction
+
+    function bit error_tag_cleared(bit [13:0] tag);
+      foreach (ecc_cleared[i]) if (ecc_cleared[i] == tag) return 1;
+      return 0;
     endfunction
 
     // Ticks of the epoch. A write takes effect at an edge between the two that the

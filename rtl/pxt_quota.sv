@@ -67,24 +67,19 @@ module pxt_quota
   logic [SOURCES-1:0]      cap_pending;
   logic                    pool_pending;
 
+  logic                    alloc_valid_q;
+  logic [SOURCE_WIDTH-1:0] alloc_source_q;
+  logic                    alloc_pool_q;
+  logic [SOURCES-1:0]      reserve_charged;
+  logic [SOURCES-1:0]      cap_charged;
+  logic                    pool_charged;
+
   logic [HEAD_WIDTH-1:0] reserve_headroom [SOURCES];
   logic [HEAD_WIDTH-1:0] cap_headroom [SOURCES];
   logic [SOURCES-1:0]    reserve_open;
   logic [SOURCES-1:0]    reserve_spent;
   logic [SOURCES-1:0]    cap_open;
   logic [SOURCES-1:0]    pool_route;
-  logic [HEAD_WIDTH-1:0] adjust_base;
-  logic [HEAD_WIDTH-1:0] adjust_sum;
-  logic [HEAD_WIDTH-1:0] adjust_up;
-  logic [HEAD_WIDTH-1:0] adjust_down;
-  logic                  alloc_meets_adjust;
-  logic                  release_meets_adjust;
-  logic [HEAD_WIDTH-1:0] reserve_load;
-  logic [HEAD_WIDTH-1:0] cap_load;
-  logic [HEAD_WIDTH-1:0] alloc_reserve_next;
-  logic [HEAD_WIDTH-1:0] alloc_cap_next;
-  logic [HEAD_WIDTH-1:0] release_reserve_next;
-  logic [HEAD_WIDTH-1:0] release_cap_next;
 
   logic [HEAD_WIDTH-1:0] pool_headroom;
   logic                  pool_open;
@@ -96,22 +91,52 @@ module pxt_quota
   logic                  pool_enable;
   logic                  pool_clk;
 
-  // Sign test with a pending release of one counted in. With the release it
-  // is value + 1 > 0 in HEAD_WIDTH bits, which keeps the wrap at the top of
-  // the range that the register would show once the release is applied.
+  // Sign test with a waiting release (up) and a waiting allocation (down)
+  // of one counted in. It is value + up - down > 0 in HEAD_WIDTH bits, which
+  // keeps the wrap at the ends of the range that the register would show
+  // once both are applied.
   function automatic logic above_zero(
     input logic [HEAD_WIDTH-1:0] value,
-    input logic                  pending
+    input logic                  up,
+    input logic                  down
   );
-    return !value[HEAD_WIDTH-1] && (pending ? !(&value[HEAD_WIDTH-2:0]) : (|value[HEAD_WIDTH-2:0]));
+    logic positive;
+    logic above_one;
+    logic most_negative;
+    positive = !value[HEAD_WIDTH-1] && (|value[HEAD_WIDTH-2:0]);
+    above_one = !value[HEAD_WIDTH-1] && (|value[HEAD_WIDTH-2:1]);
+    most_negative = value[HEAD_WIDTH-1] && !(|value[HEAD_WIDTH-2:0]);
+    if (up && !down) begin
+      return !value[HEAD_WIDTH-1] && !(&value[HEAD_WIDTH-2:0]);
+    end else if (down && !up) begin
+      return above_one || most_negative;
+    end else begin
+      return positive;
+    end
   endfunction
 
-  // zero test, pending release counted in as above
+  // zero test, waiting release and allocation counted in as above
   function automatic logic at_zero(
     input logic [HEAD_WIDTH-1:0] value,
-    input logic                  pending
+    input logic                  up,
+    input logic                  down
   );
-    return pending ? (&value) : !(|value);
+    if (up && !down) begin
+      return &value;
+    end else if (down && !up) begin
+      return value == HEAD_WIDTH'(1);
+    end else begin
+      return !(|value);
+    end
+  endfunction
+
+  // value + up - down in the low bits, for the register read
+  function automatic logic [COUNT_WIDTH-1:0] shown(
+    input logic [HEAD_WIDTH-1:0] value,
+    input logic                  up,
+    input logic                  down
+  );
+    return value[COUNT_WIDTH-1:0] + COUNT_WIDTH'(up) - COUNT_WIDTH'(down);
   endfunction
 
   // One step up or down. Both neighbours are formed from the early base and
@@ -141,16 +166,29 @@ module pxt_quota
   assign alloc_pool = pool_route[alloc_source];
   assign alloc_eligible = reserve_open[alloc_source] | pool_route[alloc_source];
 
-  // release input register
-  // The completion path sits at the east end of the strip, so its release is
-  // registered here before it meets the headroom.
+  // allocation and release input registers
+  // The request input register sits at the west end of the strip, and its
+  // strobe comes after the request's classification, while the completion
+  // path sits at the east end. Both are registered here, and the headroom
+  // registers step one edge later from local flops. A charge or release
+  // waiting here already counts in the sign tests, the pool route, the
+  // eligibility flops and the register read, so every output shows the same
+  // values in the same cycles as if the headroom had stepped at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      alloc_valid_q <= 1'b0;
+      alloc_source_q <= '0;
+      alloc_pool_q <= 1'b0;
       release_valid_q <= 1'b0;
       release_source_q <= '0;
       release_pool_q <= 1'b0;
     end else begin
+      alloc_valid_q <= alloc_valid;
       release_valid_q <= release_valid;
+      if (alloc_valid) begin
+        alloc_source_q <= alloc_source;
+        alloc_pool_q <= alloc_pool;
+      end
       if (release_valid) begin
         release_source_q <= release_source;
         release_pool_q <= release_pool;
@@ -159,10 +197,18 @@ module pxt_quota
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_pending
-    assign reserve_pending[s] = release_valid_q && release_source_q == SOURCE_WIDTH'(s) && !release_pool_q;
-    assign cap_pending[s] = release_valid_q && release_source_q == SOURCE_WIDTH'(s) && release_pool_q;
+    logic charged;
+    logic released;
+
+    assign charged = alloc_valid_q && alloc_source_q == SOURCE_WIDTH'(s);
+    assign released = release_valid_q && release_source_q == SOURCE_WIDTH'(s);
+    assign reserve_charged[s] = charged && !alloc_pool_q;
+    assign cap_charged[s] = charged && alloc_pool_q;
+    assign reserve_pending[s] = released && !release_pool_q;
+    assign cap_pending[s] = released && release_pool_q;
   end
 
+  assign pool_charged = alloc_valid_q && alloc_pool_q;
   assign pool_pending = release_valid_q && release_pool_q;
 
   // adjust input register
@@ -199,38 +245,44 @@ module pxt_quota
   assign adjust_delta_q = adjust_q[HEAD_WIDTH +: HEAD_WIDTH];
   assign adjust_delta_down_q = adjust_q[HEAD_WIDTH-1:0];
 
-  // register read of the selected source, pending release included
-  assign select_reserve_headroom = reserve_headroom[select_source][COUNT_WIDTH-1:0] + COUNT_WIDTH'(reserve_pending[select_source]);
-  assign select_cap_headroom = cap_headroom[select_source][COUNT_WIDTH-1:0] + COUNT_WIDTH'(cap_pending[select_source]);
+  // register read of the selected source, waiting release and charge included
+  assign select_reserve_headroom = shown(reserve_headroom[select_source], reserve_pending[select_source],
+                                         reserve_charged[select_source]);
+  assign select_cap_headroom = shown(cap_headroom[select_source], cap_pending[select_source],
+                                     cap_charged[select_source]);
 
-  // shared adjust
-  assign adjust_base = adjust_reserve_q ? reserve_headroom[adjust_source] : cap_headroom[adjust_source];
-  assign adjust_sum = adjust_base + adjust_delta_q;
-  assign adjust_up = adjust_base + adjust_delta_up_q;
-  assign adjust_down = adjust_base + adjust_delta_down_q;
-
-  // The reset values are loaded through the adjust path, so the headroom
-  // registers need no reset gate of their own on every bit.
-  assign reserve_load = rst_n ? adjust_sum : RESERVE_START;
-  assign cap_load = rst_n ? adjust_sum : CAP_START;
-
-  // shared allocation and release steps
-  // When the allocation or release lands on the register being adjusted, its
-  // step starts from the adjusted value. The choice rests on source numbers
-  // and flags only, so the late strobes select nothing here.
-  assign alloc_meets_adjust = adjust_valid_q && alloc_source == adjust_source;
-  assign release_meets_adjust = adjust_valid_q && release_source_q == adjust_source;
-  assign alloc_reserve_next = (alloc_meets_adjust && adjust_reserve_q) ? adjust_down : reserve_headroom[alloc_source] - HEAD_WIDTH'(1);
-  assign alloc_cap_next = (alloc_meets_adjust && adjust_cap_q) ? adjust_down : cap_headroom[alloc_source] - HEAD_WIDTH'(1);
-  assign release_reserve_next = (release_meets_adjust && adjust_reserve_q) ? adjust_up : reserve_headroom[release_source_q] + HEAD_WIDTH'(1);
-  assign release_cap_next = (release_meets_adjust && adjust_cap_q) ? adjust_up : cap_headroom[release_source_q] + HEAD_WIDTH'(1);
+  // Addend of one headroom register. A step of one comes from an
+  // allocation (take) or a release (give), and an adjust adds the delta,
+  // one down or one up when it meets a step. A register charged and refunded
+  // in the same cycle keeps its value or takes the delta alone.
+  function automatic logic [HEAD_WIDTH-1:0] addend(
+    input logic adjust,
+    input logic take,
+    input logic give
+  );
+    if (adjust) begin
+      if (take && !give) begin
+        return adjust_delta_down_q;
+      end else if (give && !take) begin
+        return adjust_delta_up_q;
+      end else begin
+        return adjust_delta_q;
+      end
+    end else if (give && !take) begin
+      return HEAD_WIDTH'(1);
+    end else if (take && !give) begin
+      return {HEAD_WIDTH{1'b1}};
+    end else begin
+      return '0;
+    end
+  endfunction
 
   // source headroom
-  // A register that is charged and refunded in the same cycle keeps its
-  // value, or takes the adjusted value. The write-back selects are one-hot.
+  // Each register adds its own addend to its own value, so that no step
+  // waits for a multiplexer of all sources: the strobes and the delta come
+  // from flops of this block, and only the delta is shared. The reset
+  // values are loaded in place of the sum.
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    logic                  alloc_hit;
-    logic                  release_hit;
     logic                  adjust_hit;
     logic                  reserve_take;
     logic                  reserve_give;
@@ -247,18 +299,14 @@ module pxt_quota
     logic                  cap_clk;
     logic [HEAD_WIDTH-1:0] cap_value;
 
-    assign alloc_hit = alloc_valid && alloc_source == SOURCE_WIDTH'(s);
-    assign release_hit = release_valid_q && release_source_q == SOURCE_WIDTH'(s);
     assign adjust_hit = adjust_valid_q && adjust_source == SOURCE_WIDTH'(s);
 
     // reserve
-    assign reserve_adjust = !rst_n || (adjust_hit && adjust_reserve_q);
-    assign reserve_take = rst_n && alloc_hit && !pool_route[s];
-    assign reserve_give = rst_n && release_hit && !release_pool_q;
-    assign reserve_enable = reserve_adjust || (reserve_take != reserve_give);
-    assign reserve_next = ({HEAD_WIDTH{reserve_adjust && reserve_take == reserve_give}} & reserve_load)
-                        | ({HEAD_WIDTH{reserve_take && !reserve_give}} & alloc_reserve_next)
-                        | ({HEAD_WIDTH{reserve_give && !reserve_take}} & release_reserve_next);
+    assign reserve_adjust = adjust_hit && adjust_reserve_q;
+    assign reserve_take = reserve_charged[s];
+    assign reserve_give = reserve_pending[s];
+    assign reserve_enable = !rst_n || reserve_adjust || (reserve_take != reserve_give);
+    assign reserve_next = rst_n ? reserve_value + addend(reserve_adjust, reserve_take, reserve_give) : RESERVE_START;
 
     pxt_clock_gate u_reserve_gate (
       .clk(clk),
@@ -272,13 +320,11 @@ module pxt_quota
     end
 
     // cap
-    assign cap_adjust = !rst_n || (adjust_hit && adjust_cap_q);
-    assign cap_take = rst_n && alloc_hit && pool_route[s];
-    assign cap_give = rst_n && release_hit && release_pool_q;
-    assign cap_enable = cap_adjust || (cap_take != cap_give);
-    assign cap_next = ({HEAD_WIDTH{cap_adjust && cap_take == cap_give}} & cap_load)
-                    | ({HEAD_WIDTH{cap_take && !cap_give}} & alloc_cap_next)
-                    | ({HEAD_WIDTH{cap_give && !cap_take}} & release_cap_next);
+    assign cap_adjust = adjust_hit && adjust_cap_q;
+    assign cap_take = cap_charged[s];
+    assign cap_give = cap_pending[s];
+    assign cap_enable = !rst_n || cap_adjust || (cap_take != cap_give);
+    assign cap_next = rst_n ? cap_value + addend(cap_adjust, cap_take, cap_give) : CAP_START;
 
     pxt_clock_gate u_cap_gate (
       .clk(clk),
@@ -293,14 +339,14 @@ module pxt_quota
 
     assign reserve_headroom[s] = reserve_value;
     assign cap_headroom[s] = cap_value;
-    assign reserve_open[s] = above_zero(reserve_value, reserve_pending[s]);
-    assign reserve_spent[s] = at_zero(reserve_value, reserve_pending[s]);
-    assign cap_open[s] = above_zero(cap_value, cap_pending[s]);
+    assign reserve_open[s] = above_zero(reserve_value, reserve_pending[s], reserve_charged[s]);
+    assign reserve_spent[s] = at_zero(reserve_value, reserve_pending[s], reserve_charged[s]);
+    assign cap_open[s] = above_zero(cap_value, cap_pending[s], cap_charged[s]);
     assign pool_route[s] = reserve_spent[s] && cap_open[s] && pool_open;
   end
 
   // pool headroom
-  assign pool_take = alloc_valid && alloc_pool;
+  assign pool_take = pool_charged;
   assign pool_give = release_valid_q && release_pool_q;
   assign pool_adjust = adjust_valid_q && adjust_pool_q;
   assign pool_base = pool_adjust ? pool_headroom + adjust_delta_q : pool_headroom;
@@ -322,7 +368,7 @@ module pxt_quota
     end
   end
 
-  assign pool_open = above_zero(pool_headroom, pool_pending);
+  assign pool_open = above_zero(pool_headroom, pool_pending, pool_charged);
 
   // eligibility
   always_ff @(posedge clk) begin

@@ -155,7 +155,6 @@ module pxt_regs
   logic [COUNT_WIDTH-1:0]        reserve_old;
   logic [COUNT_WIDTH-1:0]        cap_old;
   logic [DOMAIN_WIDTH-1:0]       home_old;
-  logic [DOMAIN_WIDTH-1:0]       home_new;
   logic [COUNT_WIDTH-1:0]        limit_old;
   logic [COUNT_WIDTH-1:0]        limit_new;
   logic                          reserve_write;
@@ -302,11 +301,14 @@ module pxt_regs
   assign home_old = src_home[source];
   assign limit_old = reserve_space ? reserve_old : (cap_space ? cap_old : pool_size);
   assign limit_new = (limit_old & ~mask) | (request_data[COUNT_WIDTH-1:0] & mask);
-  assign home_new = (home_old & ~mask[DOMAIN_WIDTH-1:0]) | (request_data[DOMAIN_WIDTH-1:0] & mask[DOMAIN_WIDTH-1:0]);
   assign reserve_write = write_start && reserve_space;
   assign cap_write = write_start && cap_space;
   assign home_write = write_start && home_space;
 
+  // Each register merges the written bytes into its own value, which is the
+  // old value whenever its gate opens, so that its D pins do not wait for
+  // the multiplexer of all sources behind the request address. The shared
+  // merge serves the quota's delta and the register read.
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic                    selected;
     logic                    reserve_enable;
@@ -335,7 +337,7 @@ module pxt_regs
       if (!rst_n) begin
         reserve_value <= RESERVE_START;
       end else begin
-        reserve_value <= limit_new;
+        reserve_value <= (reserve_value & ~mask) | (request_data[COUNT_WIDTH-1:0] & mask);
       end
     end
 
@@ -353,7 +355,7 @@ module pxt_regs
       if (!rst_n) begin
         cap_value <= CAP_START;
       end else begin
-        cap_value <= limit_new;
+        cap_value <= (cap_value & ~mask) | (request_data[COUNT_WIDTH-1:0] & mask);
       end
     end
 
@@ -371,7 +373,7 @@ module pxt_regs
       if (!rst_n) begin
         home_value <= '0;
       end else begin
-        home_value <= home_new;
+        home_value <= (home_value & ~mask[DOMAIN_WIDTH-1:0]) | (request_data[DOMAIN_WIDTH-1:0] & mask[DOMAIN_WIDTH-1:0]);
       end
     end
 
@@ -395,7 +397,7 @@ module pxt_regs
     if (!rst_n) begin
       pool_size <= POOL_START;
     end else begin
-      pool_size <= limit_new;
+      pool_size <= (pool_size & ~mask) | (request_data[COUNT_WIDTH-1:0] & mask);
     end
   end
 

@@ -64,6 +64,8 @@ package pxt_bench_pkg;
     longint stop_at = 64'h3fff_ffff_ffff_ffff;
     completion_record ending;
     int parts;
+    bit [1:0] inject;
+    bit scan_only;
   endclass
 
   class fabric_item;
@@ -394,6 +396,7 @@ module mazama_pxt_tb;
   // completion timeout
   int dead_permille = 0;
   int dead_domain = -1;
+  int failed_percent = 50;
   bit failed_source[SOURCES];
   request_record dead_requests[$];
   bit check_third_tick = 0;
@@ -879,7 +882,7 @@ module mazama_pxt_tb;
     int tries = 0;
     bit [7:0] d;
 `ifdef PXT_REV_B
-    if (dead_domain >= 0 && failed_source[source] && 8'(dead_domain) != home && chance(50)) return 8'(dead_domain);
+    if (dead_domain >= 0 && failed_source[source] && 8'(dead_domain) != home && chance(failed_percent)) return 8'(dead_domain);
 `endif
     if (!chance(cross_percent) && !domain_blocked[home]) return home;
     do begin
@@ -1448,6 +1451,7 @@ module mazama_pxt_tb;
   function automatic void abort_out(logic [127:0] hdr);
     int found = -1;
     int spent = -1;
+    int candidates = 0;
     bit [13:0] tag;
     bit [31:0] entry;
     bit either;
@@ -1457,7 +1461,10 @@ module mazama_pxt_tb;
       if (!model.held[t] || model.entry_rid[t] != hdr[95:80] || model.entry_tag[t] != hdr[77:64]) continue;
       if (model.entry_tc[t] != hdr[119:117] || model.entry_attr[t] != hdr[108:106]) continue;
       if (model.aborted[t] || model.poisoned[t] || model.entry_inject[t] == INJECT_DOUBLE) spent = t;
-      else if (found < 0 || model.entry_in_edge[t] < model.entry_in_edge[found]) found = t;
+      else begin
+        candidates++;
+        if (found < 0 || model.entry_in_edge[t] < model.entry_in_edge[found]) found = t;
+      end
     end
     if (found < 0) begin
       if (spent >= 0) fail($sformatf("abort for tag %h, already aborted or uncorrectable: %032h", 14'(spent), hdr));
@@ -1486,6 +1493,7 @@ module mazama_pxt_tb;
     model.abort_sent(tag);
     aborts_seen++;
     aborts_by_slice[tag[13:12]]++;
+    if (drain_watch) drain_abort(tag, abort_slice_known(hdr, candidates));
     if (dead_domain >= 0 && model.entry_domain[tag] == 8'(dead_domain)) begin
       failed_aborts++;
       if (first_failed_abort < 0) first_failed_abort = edge_number;
@@ -1495,15 +1503,15 @@ module mazama_pxt_tb;
     end
   endfunction
 
-  // ECC_ERROR_TAG names a tag with an uncorrectable entry, last loaded by a completion or the scan
+  // ECC_ERROR_TAG holds the model's value, the value before its last change when the read
+  // may have come first, or the tag of a scan report that the model cannot time: any
+  // uncorrectable entry, and with the valid bit clear a reported entry since freed.
   function automatic void check_error_tag(bit [31:0] value, longint from_edge);
-    if (value == 0) begin
-      if (model.ecc_error_edge >= 0 && model.ecc_error_edge + 2 < from_edge)
-        fail($sformatf("ECC_ERROR_TAG reads 0 after a completion found tag %h uncorrectable", model.ecc_error_tag[13:0]));
-    end else if (!value[31] || value[30:14] != 0 ||
-                 !(model.ecc_candidate[value[13:0]] || value == model.ecc_error_tag)) begin
-      fail($sformatf("ECC_ERROR_TAG reads %08h, which names no uncorrectable entry", value));
-    end
+    if (value == model.ecc_error_tag) return;
+    if (value == model.ecc_error_previous && model.ecc_error_edge + 2 >= from_edge) return;
+    if (value[30:14] == 0 && (value[31] ? model.ecc_candidate[value[13:0]] : model.error_tag_cleared(value[13:0])))
+      return;
+    fail($sformatf("ECC_ERROR_TAG reads %08h, model %08h", value, model.ecc_error_tag));
   endfunction
 `endif
 
@@ -2976,6 +2984,10 @@ module mazama_pxt_tb;
     end
     expect_counter(COUNT_ECC_UNCORRECTABLE, model.counter_low[COUNT_ECC_UNCORRECTABLE], "double-bit errors");
     drain();
+`ifdef PXT_REV_B
+    error_tag_across_free();
+    poisoned_lookups_across_scan();
+`endif
     check_counts();
   endtask
 
@@ -3389,6 +3401,8 @@ module mazama_pxt_tb;
     wait_until(phase_end);
     second_tick = model.tick_earliest(edge_number, 2);
     wait_until(second_tick);
+    drain_watch = 1;
+    drain_start = edge_number;
     // the drain, with a completion offered in every cycle
     while (1) begin
       int pending = 0;
@@ -3406,9 +3420,11 @@ module mazama_pxt_tb;
       end
     end
     measuring = 0;
+    drain_watch = 0;
     $display("failed domain %0d: %0d aborts over %0d cycles (closest two %0d cycles apart), cpl_in took a header in %0.2f%% of them",
              dead_domain, failed_aborts, last_failed_abort - first_failed_abort, failed_gap_min,
              100.0 * real'(measure_cpl_accepted) / real'(measure_edges));
+    drain_report();
     // the bound is one forced slot in 20 cycles, less half a point for the ends of the window
     if (measure_cpl_accepted * 1000 < measure_edges * 945) fail("cpl_in took under 94.5% of cycles during the drain");
 
@@ -3448,11 +3464,13 @@ module mazama_pxt_tb;
         end
         items.push_back(item);
       end
+      add_error_items(items);
       window = model.tick_earliest(items[0].request.in_edge, 2);
       foreach (items[i]) begin
         items[i].next_at = window + pick(0, 8);
         if (i % 2 == 1) items[i].end_at = window + pick(0, 3200);
       end
+      start_error_items(items, window);
       foreach (slice_offered[i]) slice_offered[i] = 0;
       deadline = window + 16000;
       while (1) begin
@@ -3467,7 +3485,7 @@ module mazama_pxt_tb;
             item.stop_at = edge_number + 60;
           // at most one lookup in three cycles per slice, so that the scanner keeps running
           if (special_completions.size() >= 2 || edge_number < item.next_at ||
-              edge_number < slice_offered[tag[13:12]] + 3) continue;
+              (edge_number < slice_offered[tag[13:12]] + 3 && item.inject != INJECT_DOUBLE)) continue;
           slice_offered[tag[13:12]] = edge_number;
           if (item.end_at >= 0 && item.ending == null && edge_number >= item.end_at) begin
             item.ending = new();
@@ -3481,8 +3499,9 @@ module mazama_pxt_tb;
             c.hdr = reply(item.request, TYPE_CPLD, 0, 16, 512 - 64 * item.parts, 0);
             c.dom = item.request.dom;
             special_completions.push_back(c);
+            if (item.inject != 0) error_lookups.push_back(c);
           end
-          item.next_at = edge_number + pick(1, 4);
+          item.next_at = edge_number + (item.inject == INJECT_DOUBLE ? 3 : pick(1, 4));
         end
         if (!active) break;
         step(1);
@@ -3496,11 +3515,15 @@ module mazama_pxt_tb;
       foreach (items[i]) begin
         bit [13:0] tag = items[i].request.out_hdr[77:64];
         bit ended = items[i].ending != null;
+        if (items[i].inject == INJECT_DOUBLE) continue;
         if (ended) ended = items[i].ending.outcome == OUTCOME_RESTORED;
         if (!ended && !(model.aborted[tag] && model.entry_in_edge[tag] == items[i].request.in_edge))
           fail($sformatf("race round %0d: request with tag %h neither ended nor aborted", round, tag));
       end
+      finish_error_items(items, round);
     end
+    $display("errors in timed-out entries: single-bit, %0d lookups restored after correction, %0d dropped as retired, %0d aborts; double-bit, %0d lookups dropped as poisoned, %0d reports read",
+             error_restored, error_retired, error_aborts, error_poisoned, error_reports);
     reports_beside_retires();
     step(3000);
     check_counts();
@@ -3642,6 +3665,8 @@ module mazama_pxt_tb;
     set_interval(1);
 
     // the epoch wraps, with requests timing out at every epoch
+    while (model.ticks_min(0, edge_number) < 12) step(64);
+    frees_behind_retires();
     while (model.ticks_min(0, edge_number) < 15) step(64);
     dead_permille = 0;
     while (model.ticks_min(0, edge_number) < 18) step(64);
@@ -3754,6 +3779,291 @@ module mazama_pxt_tb;
     drain();
     check_counts();
   endtask
+
+  // ECC_ERROR_TAG across POISON_FREE
+  // A tag found by a completion and one reported by the scan are each freed, and the register
+  // must then read as the model has it, with the valid bit clear and the tag kept, also after
+  // a further scanner pass over the freed row. Then a free of a tag that the register no longer
+  // names leaves the newer tag in place.
+  task automatic error_tag_across_free();
+    request_record r;
+    request_record older;
+    bit [31:0] data;
+    bit [13:0] tag;
+    longint deadline;
+
+    // found by a completion
+    poison_one(r);
+    expect_register(ADDR_ECC_ERROR_TAG, model.read(ADDR_ECC_ERROR_TAG), "tag found by a completion");
+    axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, r.out_hdr[77:64]});
+    expect_register(ADDR_ECC_ERROR_TAG, model.read(ADDR_ECC_ERROR_TAG), "POISON_FREE of a tag found by a completion");
+
+    // reported by the scan
+    axi_write(ADDR_ECC_INJECT, {22'b0, INJECT_DOUBLE, 2'b00, 6'(pick(0, 63))});
+    send_request(read_request(64), 5, remote_domain(5), r);
+    tag = r.out_hdr[77:64];
+    model.apply_injection(tag);
+    deadline = edge_number + 4000;
+    do axi_read(ADDR_ECC_ERROR_TAG, data, 1);
+    while (data != {1'b1, 17'b0, tag} && edge_number < deadline);
+    if (data != {1'b1, 17'b0, tag}) fail($sformatf("the scan did not report tag %h within 4000 cycles", tag));
+    else model.error_tag_reported(tag, edge_number);
+    axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, tag});
+    expect_register(ADDR_ECC_ERROR_TAG, model.read(ADDR_ECC_ERROR_TAG), "POISON_FREE of a tag reported by the scan");
+    step(2700);
+    expect_register(ADDR_ECC_ERROR_TAG, model.read(ADDR_ECC_ERROR_TAG), "a scanner pass after POISON_FREE");
+
+    // The scan may name the older tag again before its free, so these reads take the
+    // general check, which allows for that.
+    poison_one(older);
+    poison_one(r);
+    axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, older.pool, 3'b0, older.source, 2'b0, older.out_hdr[77:64]});
+    axi_read(ADDR_ECC_ERROR_TAG, data);
+    axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, r.out_hdr[77:64]});
+    axi_read(ADDR_ECC_ERROR_TAG, data);
+    $display("ECC_ERROR_TAG across POISON_FREE: last read %08h, model %08h", data, model.ecc_error_tag);
+  endtask
+
+  // Poisoned lookups beside the scan
+  // A row with a double-bit error is looked up in every other cycle for a whole scanner pass,
+  // with nothing else in its slice. The scanner then reads only in the cycles between, so the
+  // lookup after its read of the row is in the read stage at the edge that would load the
+  // report, and cancels it. Each lookup is dropped as poisoned, and the row is freed after.
+  task automatic poisoned_lookups_across_scan();
+    request_record r;
+    bit [31:0] data;
+    axi_write(ADDR_ECC_INJECT, {22'b0, INJECT_DOUBLE, 2'b00, 6'(pick(0, 63))});
+    send_request(read_request(128), 9, remote_domain(9), r);
+    model.apply_injection(r.out_hdr[77:64]);
+    for (int i = 0; i < 2700; i++) begin
+      completion_record c = new();
+      c.hdr = reply(r, TYPE_CPLD, 0, 16, 128, 0);
+      c.dom = r.dom;
+      special_completions.push_back(c);
+      step(2);
+    end
+    wait_completions();
+    expect_counter(COUNT_CPL_DROP_POISON, model.counter_low[COUNT_CPL_DROP_POISON], "lookups beside the scan");
+    axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, r.out_hdr[77:64]});
+    axi_read(ADDR_ECC_ERROR_TAG, data);
+    $display("poisoned lookups beside the scan: 2,700 lookups of tag %h, one in every other cycle", r.out_hdr[77:64]);
+  endtask
+
+  // Failed-domain drain
+  // Every slot of the drain is forced, because a completion is offered in every cycle. Forced
+  // slots come at least 20 cycles apart. Aborts of one slice come at least 37 apart, because
+  // the slice's next message reaches the top's register 4 edges after its slot is decided and
+  // then waits 32 cycles. Gaps are counted between aborts from the second tick on. Two held
+  // requests may share their original Requester ID, Tag and attributes. An abort that matches
+  // several of them names no slice for certain, and nor does a later abort with the same
+  // fields, so these are left out of the slices' gaps.
+  bit drain_watch = 0;
+  longint drain_start;
+  longint drain_aborts = 0;
+  longint drain_last = -1;
+  longint drain_gap_min = -1;
+  longint drain_slice_last[SLICES] = '{default: -1};
+  longint drain_slice_gap_min = -1;
+  longint drain_gaps[3] = '{default: 0};
+
+  bit shared_abort_fields[bit [35:0]];
+
+  function automatic bit abort_slice_known(logic [127:0] hdr, int candidates);
+    bit [35:0] fields = {hdr[119:117], hdr[108:106], hdr[95:80], hdr[77:64]};
+    if (candidates > 1) shared_abort_fields[fields] = 1;
+    return !shared_abort_fields.exists(fields);
+  endfunction
+
+  function automatic void drain_abort(bit [13:0] tag, bit slice_known);
+    int slice = int'(tag[13:12]);
+    if (drain_last >= 0) begin
+      longint gap = edge_number - drain_last;
+      if (gap < 20) fail($sformatf("drain: aborts %0d cycles apart with a completion offered in every cycle", gap));
+      if (drain_gap_min < 0 || gap < drain_gap_min) drain_gap_min = gap;
+      drain_gaps[gap <= 36 ? 0 : (gap <= 45 ? 1 : 2)]++;
+    end
+    if (!slice_known) begin
+      drain_aborts++;
+      drain_last = edge_number;
+      return;
+    end
+    if (drain_slice_last[slice] >= 0) begin
+      longint gap = edge_number - drain_slice_last[slice];
+      if (gap < 37) fail($sformatf("drain: aborts of slice %0d %0d cycles apart with a completion offered in every cycle", slice, gap));
+      if (drain_slice_gap_min < 0 || gap < drain_slice_gap_min) drain_slice_gap_min = gap;
+    end
+    drain_aborts++;
+    drain_last = edge_number;
+    drain_slice_last[slice] = edge_number;
+  endfunction
+
+  function automatic void drain_report();
+    $display("drain from the second tick: %0d aborts in %0d cycles, one in %0.1f; closest two %0d cycles apart, two of one slice %0d; gaps of 20 to 36 cycles %0d, 37 to 45 %0d, longer %0d",
+             drain_aborts, drain_last - drain_start, real'(drain_last - drain_start) / real'(drain_aborts > 0 ? drain_aborts : 1),
+             drain_gap_min, drain_slice_gap_min, drain_gaps[0], drain_gaps[1], drain_gaps[2]);
+  endfunction
+
+  // A failed domain of the size that the timeout budgets take. Six sources at the reset limits
+  // send every request to it until their counts are spent, and the drain under a completion
+  // offered in every cycle is measured from the second tick. With an interval of 5 units no
+  // free comes before the drain ends. This run is not among the twelve, because it takes
+  // about 170,000 cycles.
+  task automatic test_timeout_drain();
+    longint second_tick;
+    configure(12, 1);
+    set_interval(5);
+    begin
+      int d = active_domains[pick(1, active_domains.size() - 1)];
+      dead_domain = d;
+      domain_blocked[d] = 1;
+      for (int count = 0; count < 6; ) begin
+        int s = pick(0, SOURCES - 1);
+        if (failed_source[s] || model.home[s] == 8'(d)) continue;
+        failed_source[s] = 1;
+        count++;
+      end
+      foreach (source_blocked[s]) source_blocked[s] = !failed_source[s];
+    end
+    failed_percent = 100;
+    filler_enable = 1;
+    filler_rate = 100;
+    arbiter_mode = 1;
+    request_enable = 1;
+    step(9000);
+    request_enable = 0;
+    wait_requests_out();
+    $display("failed domain %0d: %0d tags held after the sources' counts were spent", dead_domain, model.held_count);
+    second_tick = model.tick_earliest(edge_number, 2);
+    wait_until(second_tick);
+    drain_watch = 1;
+    drain_start = edge_number;
+    measuring = 1;
+    while (1) begin
+      int pending = 0;
+      step(1);
+      if (edge_number % 256 == 0) begin
+        foreach (dead_requests[i])
+          if (model.held[dead_requests[i].out_hdr[77:64]] && !model.aborted[dead_requests[i].out_hdr[77:64]]) pending++;
+        if (pending == 0) break;
+        if (edge_number > second_tick + 200000) begin
+          fail($sformatf("failed domain: %0d requests still without an abort", pending));
+          break;
+        end
+      end
+    end
+    measuring = 0;
+    drain_watch = 0;
+    drain_report();
+    $display("cpl_in took a header in %0.2f%% of the drain's cycles", 100.0 * real'(measure_cpl_accepted) / real'(measure_edges));
+    if (measure_cpl_accepted * 1000 < measure_edges * 945) fail("cpl_in took under 94.5% of cycles during the drain");
+    if (drain_last - drain_start > 21 * drain_aborts)
+      fail($sformatf("drain of %0d aborts took %0d cycles, above 21 a tag", drain_aborts, drain_last - drain_start));
+  endtask
+
+  // Frees held behind retires
+  // Requests time out at every epoch, so retires and frees both come due all the time. cpl_out
+  // is held and the queue fills, so no abort slot is decided. Each slice's next retire then
+  // stays in the top's register, the slice has no credit, and a free that its scanner finds
+  // after it waits in the slice until cpl_out runs again. TIMEOUT_FREED is read before, at the
+  // end of and after the hold.
+  task automatic frees_behind_retires();
+    bit [31:0] freed[3];
+    longint possible[3];
+    for (int k = 0; k < 3; k++) begin
+      axi_read(ADDR_COUNTERS + 12'(4 * int'(COUNT_TIMEOUT_FREED)), freed[k]);
+      possible[k] = model.counter_low[COUNT_TIMEOUT_FREED] + model.frees_due(edge_number);
+      if (k == 0) begin
+        cpl_out_hold = 1;
+        step(2800);
+      end else if (k == 1) begin
+        cpl_out_hold = 0;
+        step(800);
+      end
+    end
+    $display("frees behind retires: TIMEOUT_FREED %0d before cpl_out was held, %0d after 2,800 cycles of it and %0d 800 cycles after it ran again, with up to %0d, %0d and %0d frees due",
+             freed[0], freed[1], freed[2], possible[0], possible[1], possible[2]);
+    if (freed[2] <= freed[1]) fail("no free came after cpl_out ran again");
+  endtask
+
+  // Timed-out entries written with an error
+  // ECC_INJECT marks the entry write of the next request. A single-bit error lies in a field
+  // that the abort or the free reads back, and its row races its retire like the others.
+  // One double-bit row is looked up in every third cycle across the scanner's pass, whatever
+  // else its slice takes. The scan read of the row falls in one of the two cycles between, so
+  // a lookup of the row reaches the read stage at the edge that would load the report or in
+  // the cycle that holds it. The other double-bit row is left to the scanner alone, whose
+  // report is awaited in the first round only, since that takes up to a pass.
+  // Neither may be retired or aborted, and both are freed through POISON_FREE after the round.
+  // The bench cannot change a word after the scanner has read it, because words change only
+  // through entry writes, so every error here is in the word from its write.
+  completion_record error_lookups[$];
+  int error_restored = 0;
+  int error_retired = 0;
+  int error_poisoned = 0;
+  int error_aborts = 0;
+  int error_reports = 0;
+
+  task automatic add_error_items(ref race_item items[$]);
+    for (int k = 0; k < 3; k++) begin
+      race_item item = new();
+      int s = pick(0, SOURCES - 1);
+      item.inject = k == 0 ? INJECT_SINGLE : INJECT_DOUBLE;
+      axi_write(ADDR_ECC_INJECT, {22'b0, item.inject, 2'b00, 6'(k == 0 ? pick(0, 41) : pick(0, 63))});
+      send_request(read_request(512), s, remote_domain(s), item.request);
+      model.apply_injection(item.request.out_hdr[77:64]);
+      items.push_back(item);
+    end
+  endtask
+
+  function automatic void start_error_items(race_item items[$], longint window);
+    bit scan_only = 1;
+    for (int i = items.size() - 1; i >= 0; i--) begin
+      if (items[i].inject == INJECT_SINGLE) items[i].end_at = chance(50) ? window + pick(0, 3200) : -1;
+      if (items[i].inject != INJECT_DOUBLE) continue;
+      items[i].end_at = -1;
+      items[i].scan_only = scan_only;
+      items[i].stop_at = scan_only ? window - 1 : window + 3200;
+      scan_only = 0;
+    end
+  endfunction
+
+  task automatic finish_error_items(race_item items[$], int round);
+    bit [31:0] data;
+    foreach (error_lookups[i])
+      case (error_lookups[i].outcome)
+        OUTCOME_RESTORED: error_restored++;
+        OUTCOME_DROP_UNALLOC: error_retired++;
+        OUTCOME_DROP_POISON: error_poisoned++;
+        default: ;
+      endcase
+    error_lookups.delete();
+    foreach (items[i]) begin
+      request_record r = items[i].request;
+      bit [13:0] tag = r.out_hdr[77:64];
+      if (items[i].inject == INJECT_SINGLE && model.aborted[tag] && model.entry_in_edge[tag] == r.in_edge) error_aborts++;
+      if (items[i].inject != INJECT_DOUBLE) continue;
+      if (!model.held[tag] || model.entry_in_edge[tag] != r.in_edge)
+        fail($sformatf("race round %0d: uncorrectable tag %h no longer held", round, tag));
+      if (items[i].scan_only && round == 0) begin
+        // left to the scanner: its report must still come once the lookups have stopped
+        longint deadline = edge_number + 4000;
+        do axi_read(ADDR_ECC_ERROR_TAG, data, 1);
+        while (data != {1'b1, 17'b0, tag} && edge_number < deadline);
+        if (data != {1'b1, 17'b0, tag})
+          fail($sformatf("race round %0d: the scan did not report uncorrectable tag %h past its timeout", round, tag));
+        else begin
+          error_reports++;
+          model.error_tag_reported(tag, edge_number);
+        end
+      end
+    end
+    foreach (items[i])
+      if (items[i].inject == INJECT_DOUBLE) begin
+        request_record r = items[i].request;
+        axi_write(ADDR_POISON_FREE, {1'b1, 6'b0, r.pool, 3'b0, r.source, 2'b0, r.out_hdr[77:64]});
+        axi_read(ADDR_ECC_ERROR_TAG, data);
+      end
+  endtask
 `endif
 
   // run
@@ -3834,6 +4144,10 @@ module mazama_pxt_tb;
       "timeout_reset": begin
         edge_limit = 80000;
         test_timeout_reset();
+      end
+      "timeout_drain": begin
+        edge_limit = 260000;
+        test_timeout_drain();
       end
 `endif
       default: fail($sformatf("unknown test %s", test_name));

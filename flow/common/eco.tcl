@@ -146,6 +146,107 @@ proc buffer_pin {pin inst master count prefix index_name} {
   return $buffers
 }
 
+# Each endpoint of a hold plan keeps its worst miss over modes and corners.
+proc merge_hold_plan {plan_file worst_name} {
+  upvar $worst_name worst
+  set file [open $plan_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line pin_name slack
+    if {![dict exists $worst $pin_name] || $slack < [dict get $worst $pin_name]} {
+      dict set worst $pin_name $slack
+    }
+  }
+  close $file
+}
+
+# Routing of new and moved cells
+# The old cells are locked while the new ones are legalized. The router
+# keeps the access points that it found for untouched cells, and one beside
+# a new buffer can lose its own (DRT-1231). The signal nets of every cell
+# within a micron of a new buffer are routed again. Leaving out nets with
+# more than 8 loads (run pass-slice-10) brought DRT-1231 back on a scan
+# enable net. A DRT-1231 that still comes stops the stage: routed again
+# after one, the slice kept 5,975 markers through 20 iterations (run
+# pass-slice-10).
+proc route_new_cells {old_insts new_buffers reroute_name} {
+  upvar $reroute_name reroute_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst $old_insts {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $old_insts {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $new_buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $reroute_nets} {
+        lappend reroute_nets [$net getName]
+      }
+    }
+  }
+  set bins [dict create]
+  set bin_size [expr {2 * $dbu}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+      dict lappend bins "$bx [expr {[$box yMin] / $bin_size}]" $inst
+    }
+  }
+  set reach $dbu
+  foreach buffer $new_buffers {
+    set box [$buffer getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x1 / $bin_size - 1}]} {$bx <= $x2 / $bin_size + 1} {incr bx} {
+      for {set by [expr {$y1 / $bin_size - 1}]} {$by <= $y2 / $bin_size + 1} {incr by} {
+        if {![dict exists $bins "$bx $by"]} {
+          continue
+        }
+        foreach inst [dict get $bins "$bx $by"] {
+          set ibox [$inst getBBox]
+          if {[$ibox xMax] < $x1 || [$ibox xMin] > $x2 || [$ibox yMax] < $y1 || [$ibox yMin] > $y2} {
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getName] ni $reroute_nets} {
+              lappend reroute_nets [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    if {[$net isSpecial]} {
+      error "eco: a marker names the supply net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
+  detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1
+}
+
 # A build may leave the ECO out, and the routed database then passes as it is.
 if {$::env(ECO_REPAIR) == 0} {
   puts "eco: left out, database unchanged"
@@ -356,17 +457,7 @@ if {$hold_repair || [dict size $skew_need] > 0} {
       exec env INPUT_DB=$plan_db SPEF=$spef PLAN_MODE=$mode PLAN_CORNER=$corner \
         PLAN_OUT=$plan_file SKEW_CELLS=$room_cells SKEW_OUT=$room_file \
         openroad -no_init -no_splash -exit flow/common/hold_plan.tcl >@ stdout 2>@ stderr
-      set file [open $plan_file]
-      foreach line [split [string trim [read $file]] "\n"] {
-        if {$line eq ""} {
-          continue
-        }
-        lassign $line pin_name slack
-        if {![dict exists $worst_miss $pin_name] || $slack < [dict get $worst_miss $pin_name]} {
-          dict set worst_miss $pin_name $slack
-        }
-      }
-      close $file
+      merge_hold_plan $plan_file worst_miss
       if {$room_cells eq ""} {
         continue
       }
@@ -503,83 +594,8 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
     lappend new_buffers {*}[buffer_pin [get_pins $name/CLK] [$block findInst $name] $skew_buffer $count \
       eco_skew index]
   }
-  foreach inst $old_insts {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $old_insts {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $new_buffers {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $reroute_nets} {
-        lappend reroute_nets [$net getName]
-      }
-    }
-  }
-  # The router keeps the access points that it found for untouched cells,
-  # and one beside a new buffer can lose its own (DRT-1231). The signal
-  # nets of every cell within a micron of a new buffer are routed again.
-  # Leaving out nets with more than 8 loads (run pass-slice-10) brought
-  # DRT-1231 back on a scan enable net.
-  set bins [dict create]
-  set bin_size [expr {2 * $dbu}]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
-      dict lappend bins "$bx [expr {[$box yMin] / $bin_size}]" $inst
-    }
-  }
-  set reach $dbu
-  foreach buffer $new_buffers {
-    set box [$buffer getBBox]
-    set x1 [expr {[$box xMin] - $reach}]
-    set x2 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMin] - $reach}]
-    set y2 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x1 / $bin_size - 1}]} {$bx <= $x2 / $bin_size + 1} {incr bx} {
-      for {set by [expr {$y1 / $bin_size - 1}]} {$by <= $y2 / $bin_size + 1} {incr by} {
-        if {![dict exists $bins "$bx $by"]} {
-          continue
-        }
-        foreach inst [dict get $bins "$bx $by"] {
-          set ibox [$inst getBBox]
-          if {[$ibox xMax] < $x1 || [$ibox xMin] > $x2 || [$ibox yMax] < $y1 || [$ibox yMin] > $y2} {
-            continue
-          }
-          if {[[$inst getMaster] isBlock]} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getName] ni $reroute_nets} {
-              lappend reroute_nets [$net getName]
-            }
-          }
-        }
-      }
-    }
-  }
-  foreach name $reroute_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name"
-    }
-    if {[$net isSpecial]} {
-      error "eco: a marker names the supply net $name"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_connect
-  global_route -end_incremental
-  # A DRT-1231 that still comes stops the stage: routed again after one,
-  # the slice kept 5,975 markers through 20 iterations (run pass-slice-10).
+  route_new_cells $old_insts $new_buffers reroute_nets
   set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
-  detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1
   set left [count_markers $marker_report]
   puts "eco: [expr {[llength $new_buffers] - [llength $sized]}] hold and skew buffers, [llength $sized] sized cells,\
     [llength $reroute_nets] nets routed again, $left router markers left"
@@ -684,6 +700,77 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
     read_extracted $rerouted
     puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the slew repair"
     report_worst "after slew repair"
+  }
+}
+
+# hold after the ECO route
+# The plans above time the layout before the new buffers and their wires.
+# In run pass-top-14 clock gates that the skew step delayed came out later
+# than the plan counted, and sign-off found 41 scan inputs short of hold by
+# up to 34.5 ps at SS. Where eco_route_hold_check is set, the rerouted
+# layout is timed again in each mode and corner, and every endpoint that
+# misses gets hold buffers in one more incremental route.
+proc hold_misses {db} {
+  global mode_sdc
+  set spef [file rootname $::env(OUTPUT_DB)].spef
+  set worst [dict create]
+  dict for {mode sdc} $mode_sdc {
+    foreach corner {slow typical fast} {
+      set plan_file [file rootname $::env(OUTPUT_DB)]_route_hold_${mode}_$corner.txt
+      exec env INPUT_DB=$db SPEF=$spef PLAN_MODE=$mode PLAN_CORNER=$corner \
+        PLAN_OUT=$plan_file SKEW_CELLS= SKEW_OUT= \
+        openroad -no_init -no_splash -exit flow/common/hold_plan.tcl >@ stdout 2>@ stderr
+      merge_hold_plan $plan_file worst
+    }
+  }
+  return $worst
+}
+
+if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists rerouted]} {
+  set route_hold_plan {}
+  set route_misses 0
+  dict for {pin_name slack} [hold_misses $rerouted] {
+    if {$slack >= 0.0} {
+      continue
+    }
+    incr route_misses
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts [format "eco: port %s misses hold by %.1f ps after the ECO route and gets no buffer" $pin_name $slack]
+      continue
+    }
+    set wanted [expr {int(ceil(($hold_margin - $slack) / $hold_buffer_fast_ps))}]
+    set allowed [expr {int(floor(([get_property $pin slack_max] - $setup_margin) / $hold_buffer_slow_ps))}]
+    set count [expr {max(0, min($wanted, $allowed))}]
+    if {$count > 0} {
+      lappend route_hold_plan [list $pin_name $count]
+    }
+  }
+  puts "eco: $route_misses endpoints miss hold after the ECO route, [llength $route_hold_plan] get buffers"
+  if {[llength $route_hold_plan] > 0} {
+    global_route -start_incremental
+    set old_insts {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend old_insts $inst
+      }
+    }
+    set route_index 0
+    set route_buffers {}
+    foreach entry $route_hold_plan {
+      lassign $entry pin_name count
+      set pin [get_pins $pin_name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lappend route_buffers {*}[buffer_pin $pin $inst $hold_buffer $count eco_route_hold route_index]
+    }
+    set route_nets {}
+    route_new_cells $old_insts $route_buffers route_nets
+    set left [count_markers [file rootname $::env(OUTPUT_DB)]_drc.rpt]
+    puts "eco: [llength $route_buffers] hold buffers after the ECO route, [llength $route_nets] nets routed again,\
+      $left router markers left"
+    write_db $rerouted
+    read_extracted $rerouted
+    report_worst "after hold buffers on the rerouted layout"
   }
 }
 

@@ -48,6 +48,9 @@ set eco_hold_repair 0
 # swaps may have its clock pin delayed by up to this many buffers, within
 # the room that hold and its outgoing paths leave (0 leaves the step out).
 set eco_skew_max_buffers 0
+# A second hold pass on the layout that the ECO routed, for the endpoints
+# that its own buffers and delayed clock pins left short of hold
+set eco_route_hold_check 0
 # Sizing in the ECO, where a path is SLVT throughout and still misses
 set eco_setup_sizing 1
 set repair_setup 1

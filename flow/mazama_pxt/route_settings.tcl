@@ -77,6 +77,7 @@ set route_repair_rounds 3
 # still miss setup after the swaps may have their clock pins delayed.
 set eco_hold_repair 1
 set eco_skew_max_buffers 2
+set eco_route_hold_check 1
 
 
 # routing
