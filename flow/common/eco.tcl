@@ -635,9 +635,26 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
       }
     }
   }
+  # Where eco_slew_driver_sizing is set, a driver's own output over the
+  # limit gets the next drive strength: in run pass-top-14 one output read
+  # 326.5 ps at SS while its loads passed.
+  set weak_drivers {}
   foreach {match pin_name} $over_pins {
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      if {![info exists eco_slew_driver_sizing] || !$eco_slew_driver_sizing} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ni $weak_drivers} {
+        lappend weak_drivers $inst
+      }
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
     set net_name [get_full_name [get_nets -of_objects $pin]]
@@ -645,10 +662,19 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
       dict lappend far_loads $net_name $pin_name
     }
   }
-  if {[dict size $far_loads] > 0} {
+  if {[dict size $far_loads] > 0 || [llength $weak_drivers] > 0} {
     puts "eco: $slew_misses pins over their slew limit after the ECO route"
     global_route -start_incremental
     set changed {}
+    foreach inst $weak_drivers {
+      set larger [larger_master [[$inst getMaster] getName]]
+      if {$larger eq "NULL"} {
+        puts "eco: [$inst getName] drives a pin over its slew limit and has no larger size"
+        continue
+      }
+      $inst swapMaster $larger
+      lappend changed $inst
+    }
     set slew_index 0
     dict for {net_name pin_names} $far_loads {
       set sum_x 0.0
@@ -665,7 +691,7 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
       lappend changed [sta::sta_to_db_inst $buffer]
       incr slew_index
     }
-    puts "eco: [llength $changed] buffers for loads over their slew limit on [dict size $far_loads] nets"
+    puts "eco: [llength $changed] cells sized or added for pins over their slew limit on [dict size $far_loads] nets"
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
         $inst setPlacementStatus LOCKED

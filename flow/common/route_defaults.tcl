@@ -51,6 +51,9 @@ set eco_skew_max_buffers 0
 # A second hold pass on the layout that the ECO routed, for the endpoints
 # that its own buffers and delayed clock pins left short of hold
 set eco_route_hold_check 0
+# Slew repair after the ECO route sizes up a driver whose own output is over
+# its limit
+set eco_slew_driver_sizing 0
 # Sizing in the ECO, where a path is SLVT throughout and still misses
 set eco_setup_sizing 1
 set repair_setup 1

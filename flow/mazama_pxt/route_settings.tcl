@@ -78,6 +78,7 @@ set route_repair_rounds 3
 set eco_hold_repair 1
 set eco_skew_max_buffers 2
 set eco_route_hold_check 1
+set eco_slew_driver_sizing 1
 
 
 # routing
