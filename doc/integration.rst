@@ -81,3 +81,36 @@ output. ``scan_en`` is 0 in functional operation and 1 while shifting, at
 10 ns. The functional constraints leave ``scan_in`` and ``scan_out``
 untimed, since no scan flop captures its scan input while ``scan_en`` is 0;
 the shift constraints time them at half the shift period.
+
+Revision B
+----------
+
+Revision B adds the completion timeout of the interface document (section
+Completion timeout, revision B). Its ports, outline, pin order, macro
+placement and power grid are those of revision A, and its sign-off holds the
+outline and pins to revision A's final databases, so the station's wiring
+and floorplan do not change between the two.
+
+While ``TIMEOUT_INTERVAL`` is 0, its reset value, revision B behaves at the
+header ports as revision A. Once software writes N above 0, a tick comes
+every 4,096 x N cycles (3.86 us x N at 1.06 GHz), and the station must be
+ready for the following.
+
+* ``cpl_out`` carries aborts, Completer Abort completions that no header at
+  ``cpl_in`` caused. They go to the requester like any completion, in free
+  order against other headers, and are counted in ``TIMEOUT_ABORTS``.
+* A completion must reach ``cpl_in`` within 9 intervals of its request, or
+  it is dropped as not allocated. The interval must meet ``D / 9 <= I`` and
+  ``2I + 3.4 us < C``, where D is the longest completion delay of the fabric
+  and C the shortest Completion Timeout of any requester. For D = 45 us and
+  C = 50 us, N may be 2 to 6 (7.7 to 23.2 us).
+* A tag whose entry is uncorrectable is never aborted or freed by the
+  timeout. It appears in ``ECC_ERROR_TAG``, and software frees it with
+  ``POISON_FREE`` once 10 ticks have passed since it read the tag there.
+* While a failed domain drains, the block sends about one abort in 20 cycles
+  and still takes a header at ``cpl_in`` in 95% of cycles (bench run
+  test=timeout_drain, 6,428 aborts in 128,672 cycles, on the RTL of this
+  checkout).
+
+The timing and power figures above are revision A's. Revision B's layout
+has not been signed off yet, and its figures will be given here when it is.

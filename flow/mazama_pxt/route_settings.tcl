@@ -84,7 +84,11 @@ set eco_slew_driver_sizing 1
 # routing
 set track_snap_macros [list $slice_master 0.048 x $table_master 0.048 y]
 set block_keepouts [list $slice_master {M1 M2 M3 M4 M5 M6} 1.0]
-set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global route of pass-top-15 ended with 11 edges over by one track on M4
+# and M6, all in a 7 x 27 um patch over the ID pool's FIFO and write
+# registers of slices 2 and 3, while the layers were 26% and 20% used. The
+# two horizontal layers keep 15% of their tracks back instead of 25%.
+set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
 # In run pass-top-5 the router was down to 8 markers at its 6th iteration
 # and held them through the 11th, at about five minutes an iteration.
 set detail_route_end_iter 12
