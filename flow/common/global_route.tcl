@@ -81,13 +81,86 @@ if {[info exists block_keepouts]} {
   }
 }
 
+# Clock tree pins that read over their slew limit
+proc clock_pins_over_slew {block clock_port} {
+  set tree [dict create]
+  set frontier [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $tree [$net getName]]} {
+        continue
+      }
+      dict set tree [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set clock_pins [dict create]
+  dict for {name found} $tree {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set clock_pins [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 1
+      }
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin slew]
+        && [dict exists $clock_pins $pin]} {
+      lappend over "$pin $slew ps"
+    }
+  }
+  return $over
+}
+
 # An overflow that the router can't clear stops the stage.
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [file rootname $::env(OUTPUT_DB)]_congestion.rpt
+estimate_parasitics -global_routing
+
+# clock routes
+# In a crowded channel the router can send a clock net on a long detour,
+# and repair leaves clock nets alone. In run pass-slice-b3 the net from the
+# register tree's root to bank 1's SRAM clock buffer took about 440 um of
+# route for 66 um between its pins and read 537 ps at the buffer, so the
+# SRAM saw the edge 156 ps after the mean register and hold missed by
+# 165.5 ps at FF. Where a level sets clock_route_check, a clock pin over
+# its slew limit sends the stage through a second route in the router's
+# resistance-aware mode, which takes the clock nets ahead of the others.
+# That mode also weighs each layer by its resistance, so signal nets move
+# too. The reroutes after repair keep the mode.
+set route_mode {}
+if {[info exists clock_route_check] && $clock_route_check} {
+  set over [clock_pins_over_slew $block $clock_port]
+  puts "global route: [llength $over] clock pins over their slew limit"
+  if {[llength $over] > 0} {
+    puts "global route: [join [lrange $over 0 4] {, }]"
+    puts "global route: routed again with the clock nets first"
+    set route_mode -resistance_aware
+    global_route -congestion_iterations 50 -verbose -resistance_aware \
+      -congestion_report_file [file rootname $::env(OUTPUT_DB)]_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "global route: [llength [clock_pins_over_slew $block $clock_port]] clock pins over their slew limit"
+  }
+}
 
 # repair
-estimate_parasitics -global_routing
 report_worst "before repair"
 
 # Extraction after detailed route gave 144 pins over the slew limit that
@@ -102,15 +175,18 @@ while {1} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_setup_bounded
   repair_timing -hold -hold_margin $hold_margin
-  global_route -start_incremental
+  global_route -start_incremental {*}$route_mode
   detailed_placement
   set suffix [expr {$round == 1 ? "" : "_$round"}]
-  global_route -end_incremental -verbose \
+  global_route -end_incremental -verbose {*}$route_mode \
     -congestion_report_file [file rootname $::env(OUTPUT_DB)]_congestion_repair$suffix.rpt
   global_connect
 
   estimate_parasitics -global_routing
   report_worst "after repair round $round"
+  if {[info exists clock_route_check] && $clock_route_check} {
+    puts "repair round $round: [llength [clock_pins_over_slew $block $clock_port]] clock pins over their slew limit"
+  }
   set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
   set slews [sta::max_slew_violation_count]
   puts [format "repair round %d: hold %.1f ps, %d slew violations" $round $hold $slews]

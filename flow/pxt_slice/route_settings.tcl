@@ -46,6 +46,9 @@ set route_slew_margin 50
 # Vertical wires crowd over the SRAM rows, where M5 is the only vertical
 # layer left, so M3 and M5 keep more of their tracks for global routing.
 set route_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.2}
+# A clock pin over its slew limit after global route sends the stage
+# through a second route with the clock nets first (global_route.tcl).
+set clock_route_check 1
 
 # reports
 set mode_sdc {func constraints/pxt_slice/func.sdc shift constraints/pxt_slice/shift.sdc}
