@@ -354,7 +354,27 @@ planned do not exist yet. The fixes are described in the specification.
        and home register in ``pxt_regs`` merges the written bytes into its
        own value. Routed slack is still to be measured (open).
      - every bench run at both levels in both revisions, coverage and
-       mutants at the top
+       mutants at the top; proofs by k-induction (SymbiYosys) that the new
+       quota and register block give the earlier RTL's outputs in every
+       cycle, in both revisions
+   * - 48
+     - After the fix of row 47 the top's worst setup after global route
+       (run pass-top-15) was the register read: ``read_data`` at -90.0 ps
+       at SS, from the register block's quota source register through the
+       quota's 32-way multiplexer and an adder that added the waiting
+       release and charge, back across the strip, and from the request
+       address through the address decode and the 32-way limit
+       multiplexers. After the ECO's Vt swaps 26 endpoints still missed,
+       14 of them ``read_data`` bits (-66.5 ps).
+     - medium
+     - The address decode is registered at the access's start as one-hot
+       picks, so the read data is an AND-OR of values and picks. The quota
+       sends the headroom with its waiting release and charge as two flags,
+       which the register block parks in the read data register's spare
+       bits and adds in the ``SRC_USED`` subtraction one edge later.
+       Routed slack is still to be measured (open).
+     - every bench run at the top in both revisions and coverage; mutants
+       and a proof of equal outputs are still to run
 
 Revision B
 ----------

@@ -756,7 +756,17 @@ pool route, the eligibility flops and the register read, so every output
 shows the same value in the same cycle as if the headroom had stepped at
 edge 1. For the same reason each limit and home register in ``pxt_regs``
 merges the written bytes into its own value, and the multiplexer behind the
-request address serves only the delta and the read.
+request address serves only the delta.
+
+A plain read loads the read data register one edge after the access starts.
+The request address is held through the access, so its decode is registered
+at the start as one-hot picks (word, space, counter and source), and the
+read data is an AND-OR of values and picks. ``SRC_USED`` is the limit minus
+the headroom. The quota sends the selected source's headroom as it stands,
+with its waiting release and charge as two flags beside it, and the register
+block parks all three in the read data register (the flags in the spare bits
+[15:14] and [31:30]) and subtracts one edge later. The read thus crosses the
+strip to the quota and back without an adder.
 
 Limits, the pool size and the home domains are registers in ``pxt_regs`` on
 ``clk``, and only the core reset resets them. A limit write changes the

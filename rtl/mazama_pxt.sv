@@ -90,6 +90,8 @@ module mazama_pxt
   logic [SOURCE_WIDTH-1:0]              quota_source;
   logic [COUNT_WIDTH-1:0]               quota_reserve_headroom;
   logic [COUNT_WIDTH-1:0]               quota_cap_headroom;
+  logic [1:0]                           quota_reserve_step;
+  logic [1:0]                           quota_cap_step;
   logic                                 quota_adjust_valid;
   logic                                 quota_adjust_reserve;
   logic                                 quota_adjust_cap;
@@ -211,6 +213,8 @@ module mazama_pxt
     .quota_source(quota_source),
     .quota_reserve_headroom(quota_reserve_headroom),
     .quota_cap_headroom(quota_cap_headroom),
+    .quota_reserve_step(quota_reserve_step),
+    .quota_cap_step(quota_cap_step),
     .quota_adjust_valid(quota_adjust_valid),
     .quota_adjust_reserve(quota_adjust_reserve),
     .quota_adjust_cap(quota_adjust_cap),
@@ -256,6 +260,8 @@ module mazama_pxt
     .select_source(quota_source),
     .select_reserve_headroom(quota_reserve_headroom),
     .select_cap_headroom(quota_cap_headroom),
+    .select_reserve_step(quota_reserve_step),
+    .select_cap_step(quota_cap_step),
     .adjust_valid(quota_adjust_valid),
     .adjust_reserve(quota_adjust_reserve),
     .adjust_cap(quota_adjust_cap),

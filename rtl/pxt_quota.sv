@@ -33,6 +33,8 @@ module pxt_quota
   input  logic [SOURCE_WIDTH-1:0] select_source,
   output logic [COUNT_WIDTH-1:0]  select_reserve_headroom,
   output logic [COUNT_WIDTH-1:0]  select_cap_headroom,
+  output logic [1:0]              select_reserve_step,
+  output logic [1:0]              select_cap_step,
   input  logic                    adjust_valid,
   input  logic                    adjust_reserve,
   input  logic                    adjust_cap,
@@ -128,15 +130,6 @@ module pxt_quota
     end else begin
       return !(|value);
     end
-  endfunction
-
-  // value + up - down in the low bits, for the register read
-  function automatic logic [COUNT_WIDTH-1:0] shown(
-    input logic [HEAD_WIDTH-1:0] value,
-    input logic                  up,
-    input logic                  down
-  );
-    return value[COUNT_WIDTH-1:0] + COUNT_WIDTH'(up) - COUNT_WIDTH'(down);
   endfunction
 
   // One step up or down. Both neighbours are formed from the early base and
@@ -245,11 +238,14 @@ module pxt_quota
   assign adjust_delta_q = adjust_q[HEAD_WIDTH +: HEAD_WIDTH];
   assign adjust_delta_down_q = adjust_q[HEAD_WIDTH-1:0];
 
-  // register read of the selected source, waiting release and charge included
-  assign select_reserve_headroom = shown(reserve_headroom[select_source], reserve_pending[select_source],
-                                         reserve_charged[select_source]);
-  assign select_cap_headroom = shown(cap_headroom[select_source], cap_pending[select_source],
-                                     cap_charged[select_source]);
+  // register read of the selected source
+  // The headroom goes out as it stands, with the waiting release (up) and
+  // charge (down) beside it, so that the read crosses the strip without an
+  // adder. The register block adds them in its subtraction one edge later.
+  assign select_reserve_headroom = reserve_headroom[select_source][COUNT_WIDTH-1:0];
+  assign select_cap_headroom = cap_headroom[select_source][COUNT_WIDTH-1:0];
+  assign select_reserve_step = {reserve_pending[select_source], reserve_charged[select_source]};
+  assign select_cap_step = {cap_pending[select_source], cap_charged[select_source]};
 
   // Addend of one headroom register. A step of one comes from an
   // allocation (take) or a release (give), and an adjust adds the delta,

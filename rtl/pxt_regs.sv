@@ -56,6 +56,8 @@ module pxt_regs
   output logic [SOURCE_WIDTH-1:0]              quota_source,
   input  logic [COUNT_WIDTH-1:0]               quota_reserve_headroom,
   input  logic [COUNT_WIDTH-1:0]               quota_cap_headroom,
+  input  logic [1:0]                           quota_reserve_step,
+  input  logic [1:0]                           quota_cap_step,
   output logic                                 quota_adjust_valid,
   output logic                                 quota_adjust_reserve,
   output logic                                 quota_adjust_cap,
@@ -109,6 +111,20 @@ module pxt_regs
   localparam logic [5:0] WORD_POISON_FREE = 6'd6;
   localparam logic [5:0] WORD_FIRST_COUNTER = 6'd8;
 
+  // one-hot read picks, registered at the access's start
+  localparam int PICK_ID = 0;
+  localparam int PICK_CONFIG = 1;
+  localparam int PICK_POOL_SIZE = 2;
+  localparam int PICK_ECC_INJECT = 3;
+  localparam int PICK_ECC_INJECT_TAG = 4;
+  localparam int PICK_RESERVE = 5;
+  localparam int PICK_CAP = 6;
+  localparam int PICK_HOME = 7;
+  localparam int PICK_USED = 8;
+  localparam int PICK_COUNTER = 9;
+  localparam int PICK_SOURCE = PICK_COUNTER + COUNTERS;
+  localparam int READ_PICKS = PICK_SOURCE + SOURCES;
+
   // slave request
   logic                          request_valid;
   logic                          request_write;
@@ -154,7 +170,6 @@ module pxt_regs
   logic [COUNT_WIDTH-1:0]        pool_size;
   logic [COUNT_WIDTH-1:0]        reserve_old;
   logic [COUNT_WIDTH-1:0]        cap_old;
-  logic [DOMAIN_WIDTH-1:0]       home_old;
   logic [COUNT_WIDTH-1:0]        limit_old;
   logic [COUNT_WIDTH-1:0]        limit_new;
   logic                          reserve_write;
@@ -192,6 +207,12 @@ module pxt_regs
   logic [COUNT_WIDTH-1:0]        reserve_used;
   logic [COUNT_WIDTH-1:0]        cap_used;
   logic [31:0]                   read_value;
+  logic [READ_PICKS-1:0]         read_pick_d;
+  logic [READ_PICKS-1:0]         read_pick;
+  logic [SOURCES-1:0]            read_source;
+  logic [COUNT_WIDTH-1:0]        reserve_read;
+  logic [COUNT_WIDTH-1:0]        cap_read;
+  logic [DOMAIN_WIDTH-1:0]       home_read;
   logic                          read_enable;
   logic                          read_clk;
 
@@ -298,7 +319,6 @@ module pxt_regs
   // source limits and home domains
   assign reserve_old = reserve[source];
   assign cap_old = cap[source];
-  assign home_old = src_home[source];
   assign limit_old = reserve_space ? reserve_old : (cap_space ? cap_old : pool_size);
   assign limit_new = (limit_old & ~mask) | (request_data[COUNT_WIDTH-1:0] & mask);
   assign reserve_write = write_start && reserve_space;
@@ -611,35 +631,70 @@ module pxt_regs
   end
 
   // read multiplexer
-  // SRC_USED is limit minus headroom. The headroom makes a round trip
-  // through the quota's multiplexer, so it is parked in the read data
-  // register first and subtracted one edge later.
-  assign reserve_used = reserve_old - read_data[COUNT_WIDTH-1:0];
-  assign cap_used = cap_old - read_data[16 +: COUNT_WIDTH];
+  // The request address is held from the access's start to its end, so its
+  // decode is registered at the start, and the read data one edge later is
+  // an AND-OR of values and one-hot picks. SRC_USED is limit minus headroom.
+  // The headroom makes a round trip through the quota's multiplexer, so it
+  // is parked in the read data register first, with the quota's waiting
+  // release and charge in the spare bits [15:14] and [31:30], and
+  // subtracted one edge later.
+  assign read_pick_d[PICK_ID] = small_space && word == WORD_ID;
+  assign read_pick_d[PICK_CONFIG] = small_space && word == WORD_CONFIG;
+  assign read_pick_d[PICK_POOL_SIZE] = small_space && word == WORD_POOL_SIZE;
+  assign read_pick_d[PICK_ECC_INJECT] = small_space && word == WORD_ECC_INJECT;
+  assign read_pick_d[PICK_ECC_INJECT_TAG] = small_space && word == WORD_ECC_INJECT_TAG;
+  assign read_pick_d[PICK_RESERVE] = reserve_space;
+  assign read_pick_d[PICK_CAP] = cap_space;
+  assign read_pick_d[PICK_HOME] = home_space;
+  assign read_pick_d[PICK_USED] = used_space;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter_pick
+    assign read_pick_d[PICK_COUNTER + i] = small_space && word == WORD_FIRST_COUNTER + 6'(i);
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source_pick
+    assign read_pick_d[PICK_SOURCE + s] = source == SOURCE_WIDTH'(s);
+  end
+
+  pxt_gated_register #(
+    .WIDTH(READ_PICKS)
+  ) u_read_pick (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .enable(start),
+    .d(read_pick_d),
+    .q(read_pick)
+  );
+
+  assign read_source = read_pick[PICK_SOURCE +: SOURCES];
 
   always_comb begin
-    read_value = '0;
-    if (small_space) begin
-      case (word)
-        WORD_ID: read_value = ID_VALUE;
-        WORD_CONFIG: read_value = CONFIG_VALUE;
-        WORD_POOL_SIZE: read_value = 32'(pool_size);
-        WORD_ECC_INJECT: read_value = {22'd0, inject_mode, 2'd0, inject_position};
-        WORD_ECC_INJECT_TAG: read_value = {inject_tag_valid, 17'd0, inject_tag_value};
-        default: begin
-          if (word >= WORD_FIRST_COUNTER && word < WORD_FIRST_COUNTER + 6'(COUNTERS)) begin
-            read_value = counter[4'(word - WORD_FIRST_COUNTER)];
-          end
-        end
-      endcase
-    end else if (reserve_space) begin
-      read_value = 32'(reserve_old);
-    end else if (cap_space) begin
-      read_value = 32'(cap_old);
-    end else if (home_space) begin
-      read_value = 32'(home_old);
-    end else if (used_space) begin
-      read_value = {2'd0, quota_cap_headroom, 2'd0, quota_reserve_headroom};
+    reserve_read = '0;
+    cap_read = '0;
+    home_read = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      reserve_read = reserve_read | ({COUNT_WIDTH{read_source[s]}} & reserve[s]);
+      cap_read = cap_read | ({COUNT_WIDTH{read_source[s]}} & cap[s]);
+      home_read = home_read | ({DOMAIN_WIDTH{read_source[s]}} & src_home[s]);
+    end
+  end
+
+  assign reserve_used = reserve_read - read_data[COUNT_WIDTH-1:0] - COUNT_WIDTH'(read_data[15]) + COUNT_WIDTH'(read_data[14]);
+  assign cap_used = cap_read - read_data[16 +: COUNT_WIDTH] - COUNT_WIDTH'(read_data[31]) + COUNT_WIDTH'(read_data[30]);
+
+  always_comb begin
+    read_value = ({32{read_pick[PICK_ID]}} & ID_VALUE)
+               | ({32{read_pick[PICK_CONFIG]}} & CONFIG_VALUE)
+               | ({32{read_pick[PICK_POOL_SIZE]}} & 32'(pool_size))
+               | ({32{read_pick[PICK_ECC_INJECT]}} & {22'd0, inject_mode, 2'd0, inject_position})
+               | ({32{read_pick[PICK_ECC_INJECT_TAG]}} & {inject_tag_valid, 17'd0, inject_tag_value})
+               | ({32{read_pick[PICK_RESERVE]}} & 32'(reserve_read))
+               | ({32{read_pick[PICK_CAP]}} & 32'(cap_read))
+               | ({32{read_pick[PICK_HOME]}} & 32'(home_read))
+               | ({32{read_pick[PICK_USED]}} & {quota_cap_step, quota_cap_headroom, quota_reserve_step, quota_reserve_headroom});
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_value = read_value | ({32{read_pick[PICK_COUNTER + i]}} & counter[i]);
     end
   end
 

@@ -115,6 +115,55 @@ if {[info exists rebuffered_ports]} {
 }
 
 buffer_ports -inputs -outputs
+
+# block outputs
+# A hardened block's output drives the top's wire from inside the block,
+# and its timing model grows the delay with the load. In run pass-top-15
+# slice 0's lk_resp_entry[18] drove 26.3 fF to the first repair buffer and
+# read 591 ps from the slice's clock pin with 177 ps of slew. Where a level
+# sets block_output_buffer, every loaded output of the blocks named in
+# buffered_block_masters gets that buffer at its pin, which then drives
+# the loads.
+if {[info exists block_output_buffer]} {
+  set buffer_master [[ord::get_db] findMaster $block_output_buffer]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $buffered_block_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set buffer [odb::dbInst_create $block $buffer_master block_output_$count]
+      set driven [odb::dbNet_create $block block_output_net_$count]
+      [$buffer findITerm Y] connect $driven
+      foreach load $loads {
+        $load disconnect
+        $load connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  puts "repair: $count block outputs buffered at their pins"
+}
 detailed_placement
 
 estimate_parasitics -placement

@@ -98,6 +98,9 @@ set pins_west {
 
 # scan_en gets a tree of tile buffers after global placement (repair stage).
 set rebuffered_ports {scan_en}
+# Each loaded slice output gets a buffer at its pin (repair stage).
+set block_output_buffer BUFx4f_ASAP7_75t_R
+set buffered_block_masters [list $slice_master]
 
 # power grid
 # M1 and M2 rails and M5 and M6 straps serve the strip. M7 runs over the
