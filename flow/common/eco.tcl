@@ -168,15 +168,23 @@ proc merge_hold_plan {plan_file worst_name} {
 # a new buffer can lose its own (DRT-1231). The signal nets of every cell
 # within a micron of a new buffer are routed again. Leaving out nets with
 # more than 8 loads (run pass-slice-10) brought DRT-1231 back on a scan
-# enable net. A DRT-1231 that still comes stops the stage: routed again
-# after one, the slice kept 5,975 markers through 20 iterations (run
-# pass-slice-10).
+# enable net. Where eco_buffer_padding is set, the new cells keep that many
+# sites free on each side: in run pass-top-15 306 hold buffers, most of them
+# abutting their registers, left a scan input without an access point.
 proc route_new_cells {old_insts new_buffers reroute_name} {
+  global eco_buffer_padding
   upvar $reroute_name reroute_nets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst $old_insts {
     $inst setPlacementStatus LOCKED
+  }
+  if {[info exists eco_buffer_padding] && $eco_buffer_padding > 0} {
+    set names {}
+    foreach inst $new_buffers {
+      lappend names [$inst getName]
+    }
+    set_placement_padding -instances [get_cells $names] -left $eco_buffer_padding -right $eco_buffer_padding
   }
   detailed_placement
   foreach inst $old_insts {
@@ -244,7 +252,51 @@ proc route_new_cells {old_insts new_buffers reroute_name} {
   global_connect
   global_route -end_incremental
   set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
-  detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1
+  # A pin left without an access point (DRT-1231) stops the router. The nets
+  # of its cell and of every cell within two microns lose their wires and
+  # the route runs again, at most twice. Routed again with only the failing
+  # net, the slice kept 5,975 markers through 20 iterations (run
+  # pass-slice-10).
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 2 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> inst_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $inst_name, which is not in the block"
+    }
+    puts "eco: $inst_name has a pin without an access point, its neighbourhood is routed again"
+    global_route -start_incremental
+    set center [$inst getBBox]
+    set reach [expr {2 * $dbu}]
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach
+          || [$box yMax] < [$center yMin] - $reach || [$box yMin] > [$center yMax] + $reach
+          || [[$other getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          if {[$net getName] ni $reroute_nets} {
+            lappend reroute_nets [$net getName]
+          }
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+      }
+    }
+    global_route -end_incremental
+  }
 }
 
 # A build may leave the ECO out, and the routed database then passes as it is.

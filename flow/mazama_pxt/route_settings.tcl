@@ -79,6 +79,7 @@ set eco_hold_repair 1
 set eco_skew_max_buffers 2
 set eco_route_hold_check 1
 set eco_slew_driver_sizing 1
+set eco_buffer_padding 1
 
 
 # routing
