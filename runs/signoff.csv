@@ -29,3 +29,18 @@ pxt_slice,setup_slack_ns,0.005117
 pxt_slice,synth_cells,23051
 pxt_slice,timed_endpoints,14906
 pxt_slice,wire_length_um,333219
+pxt_slice-b,bench_cpl_accept_pct,100
+pxt_slice-b,bench_cycles,11166
+pxt_slice-b,bench_req_accept_pct,100
+pxt_slice-b,cell_area_um2,4271.43
+pxt_slice-b,core_area_um2,14831.9
+pxt_slice-b,die_area_um2,14831.9
+pxt_slice-b,excepted_endpoints,0
+pxt_slice-b,exceptions,2
+pxt_slice-b,hold_slack_ns,0.008499
+pxt_slice-b,period_ns,0.943
+pxt_slice-b,power_mw,63.0978
+pxt_slice-b,setup_slack_ns,0.005334
+pxt_slice-b,synth_cells,25566
+pxt_slice-b,timed_endpoints,15598
+pxt_slice-b,wire_length_um,349103

@@ -252,51 +252,32 @@ proc route_new_cells {old_insts new_buffers reroute_name} {
   global_connect
   global_route -end_incremental
   set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
-  # A pin left without an access point (DRT-1231) stops the router. The nets
-  # of its cell and of every cell within two microns lose their wires and
-  # the route runs again, at most twice. Routed again with only the failing
-  # net, the slice kept 5,975 markers through 20 iterations (run
-  # pass-slice-10).
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt == 2 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> inst_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name, which is not in the block"
-    }
-    puts "eco: $inst_name has a pin without an access point, its neighbourhood is routed again"
-    global_route -start_incremental
-    set center [$inst getBBox]
-    set reach [expr {2 * $dbu}]
-    foreach other [$block getInsts] {
-      set box [$other getBBox]
-      if {[$box xMax] < [$center xMin] - $reach || [$box xMin] > [$center xMax] + $reach
-          || [$box yMax] < [$center yMin] - $reach || [$box yMin] > [$center yMax] + $reach
-          || [[$other getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          if {[$net getName] ni $reroute_nets} {
-            lappend reroute_nets [$net getName]
-          }
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-          }
-        }
-      }
-    }
-    global_route -end_incremental
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $marker_report -droute_end_iter 20 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    restart_without_pin $output $message
   }
+}
+
+# After a DRT-1231 the stage starts again with the pin on the list of pins
+# left alone (see pins left alone below), at most four times.
+proc restart_without_pin {output message} {
+  global skip_file eco_attempt eco_skip_pins
+  if {$eco_attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  if {$pin_name in $eco_skip_pins} {
+    error "eco: $pin_name has no access point although it got no ECO buffer"
+  }
+  set file [open $skip_file a]
+  puts $file $pin_name
+  close $file
+  puts "eco: $pin_name has no access point, the stage starts again without buffers on it"
+  exec env ECO_ATTEMPT=[expr {$eco_attempt + 1}] openroad -no_init -no_splash -exit \
+    flow/common/eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # A build may leave the ECO out, and the routed database then passes as it is.
@@ -304,6 +285,29 @@ if {$::env(ECO_REPAIR) == 0} {
   puts "eco: left out, database unchanged"
   write_db $::env(OUTPUT_DB)
   exit
+}
+
+# pins left alone
+# A pin that the detailed route finds without an access point (DRT-1231)
+# stops the router, and routing again in the same session left 247 markers
+# at the top (run pass-top-15) and 5,975 in the slice (run pass-slice-10).
+# The stage then starts again in a session of its own, from the routed
+# database, with that pin in this list, so that it gets no ECO buffer. The
+# list lives as long as one run of the stage.
+set skip_file [file rootname $::env(OUTPUT_DB)]_skipped_pins.txt
+set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+set eco_skip_pins {}
+if {$eco_attempt == 0} {
+  file delete $skip_file
+} elseif {[file exists $skip_file]} {
+  set file [open $skip_file]
+  set eco_skip_pins [split [string trim [read $file]] "\n"]
+  close $file
+  puts "eco: attempt $eco_attempt, pins left alone: [join $eco_skip_pins {, }]"
+}
+proc skipped_pin {pin_name} {
+  global eco_skip_pins
+  return [expr {[string map {\\ {}} $pin_name] in $eco_skip_pins}]
 }
 
 read_extracted $::env(INPUT_DB)
@@ -564,6 +568,10 @@ if {$hold_repair || [dict size $skew_need] > 0} {
       }
       incr count -1
     }
+    if {[skipped_pin $name/CLK]} {
+      set count 0
+      set limits [list "left alone"]
+    }
     puts [format "eco: skew %s misses by %.1f ps: %d buffers%s" $name $need $count \
       [expr {[llength $limits] > 0 ? " (limited by [join $limits {, }])" : ""}]]
     if {$count == 0} {
@@ -595,6 +603,10 @@ if {$hold_repair} {
   }
   foreach miss $misses {
     lassign $miss pin_name slack
+    if {[skipped_pin $pin_name]} {
+      puts [format "eco: %s misses hold by %.1f ps and is left alone" $pin_name $slack]
+      continue
+    }
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
       puts [format "eco: port %s misses hold by %.1f ps and gets no buffer" $pin_name $slack]
@@ -616,6 +628,9 @@ if {$hold_repair} {
 }
 if {[info exists scan_plan]} {
   dict for {pin_name wanted} $scan_plan {
+    if {[skipped_pin $pin_name]} {
+      continue
+    }
     set index [lsearch -exact -index 0 $hold_plan $pin_name]
     if {$index < 0} {
       lappend hold_plan [list $pin_name $wanted]
@@ -808,7 +823,7 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
   set route_hold_plan {}
   set route_misses 0
   dict for {pin_name slack} [hold_misses $rerouted] {
-    if {$slack >= 0.0} {
+    if {$slack >= 0.0 || [skipped_pin $pin_name]} {
       continue
     }
     incr route_misses
