@@ -2699,6 +2699,70 @@ module mazama_pxt_tb;
     check_counts();
   endtask
 
+  // a read-only or unmapped word, whose writes change nothing
+  function automatic bit [11:0] inert_address(int s);
+    case (pick(0, 3))
+      0: return ADDR_ID;
+      1: return ADDR_COUNTERS + 12'(4 * pick(0, COUNTERS - 1));
+      2: return ADDR_SRC_USED + 12'(4 * s);
+      default: return 12'(4 * pick(12'h300 / 4, 12'h3FF / 4));
+    endcase
+  endfunction
+
+  // Home and limit registers are read twice straight after a full-strobe write to an
+  // inert word. The written data would change the register if a read applied it, so the
+  // low byte names another active domain and a limit field is 0.
+  task automatic reads_after_inert_writes();
+    bit [31:0] data;
+    bit [31:0] first;
+    bit [31:0] second;
+    request_record r;
+    completion_record c;
+
+    // home domains
+    for (int i = 0; i < 4; i++) begin
+      int s = pick(0, SOURCES - 1);
+      int home = model.home[s];
+      int decoy = remote_domain(s);
+      data = random32();
+      data[7:0] = 8'(decoy);
+      axi_write(inert_address(s), data);
+      axi_read(ADDR_SRC_HOME + 12'(4 * s), first);
+      axi_read(ADDR_SRC_HOME + 12'(4 * s), second);
+      if (first != 32'(home) || second != 32'(home))
+        fail($sformatf("SRC_HOME[%0d] reads %08h then %08h after a write of %08h elsewhere, %02h expected", s,
+                       first, second, data, home));
+      send_request(read_request(64), s, home, r);
+      if (r.out_hdr !== r.hdr) fail($sformatf("request from source %0d to its home domain %0d was rewritten", s, home));
+      send_request(read_request(64), s, decoy, r);
+      if (r.out_hdr[95:80] !== model.domain[decoy][15:0])
+        fail($sformatf("request from source %0d to domain %0d left with requester ID %04h, %04h expected", s, decoy,
+                       r.out_hdr[95:80], model.domain[decoy][15:0]));
+      send_completion(reply(r, TYPE_CPLD, 0, 16, 64, 0), decoy, c);
+      expect_outcome(c, OUTCOME_RESTORED, "completion after home reads");
+    end
+
+    // reserves and caps
+    for (int i = 0; i < 4; i++) begin
+      int s = pick(0, SOURCES - 1);
+      int d = remote_domain(s);
+      bit [11:0] address = (i % 2 == 0 ? ADDR_SRC_RESERVE : ADDR_SRC_CAP) + 12'(4 * s);
+      bit [31:0] limit = model.read(address);
+      data = random32();
+      data[13:0] = 0;
+      axi_write(inert_address(s), data);
+      axi_read(address, first);
+      axi_read(address, second);
+      if (first != limit || second != limit)
+        fail($sformatf("limit %03h reads %08h then %08h after a write of %08h elsewhere, %08h expected", address,
+                       first, second, data, limit));
+      send_request(read_request(64), s, d, r);
+      axi_read(ADDR_SRC_USED + 12'(4 * s), data);
+      send_completion(reply(r, TYPE_CPLD, 0, 16, 64, 0), d, c);
+      expect_outcome(c, OUTCOME_RESTORED, "completion after limit reads");
+    end
+  endtask
+
   task automatic test_regs();
     bit [31:0] data;
     axi_transaction write;
@@ -2752,6 +2816,7 @@ module mazama_pxt_tb;
         axi_read(address, data);
       end
     end
+    reads_after_inert_writes();
     // partial writes to the table are ignored
     begin
       int d = active_domains[pick(0, active_domains.size() - 1)];

@@ -328,7 +328,6 @@ if {$input_markers > 0} {
 # beside the pin; the other cells are locked while they are legalized.
 set hold_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4_ASAP7_75t_L
-set eco_clock_pin_slew_ps 90.0
 set hold_buffer_fast_ps 10.0
 set hold_buffer_slow_ps 35.0
 # Vt swaps before the plans
@@ -686,7 +685,8 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
   # of the register tree read 96.4 ps at SS and 81.9 ps at TT, the only pin
   # over the limit, while the next eight read 80 to 90 ps at SS. A bound of
   # 65 ps at SS put buffers on nine nets, most of them leaf nets (run
-  # pass-slice-18, stopped), so the bound is 90 ps.
+  # pass-slice-18, stopped), so the slice's bound is 90 ps
+  # (eco_clock_pin_slew_ps).
   set slew_misses [sta::max_slew_violation_count]
   utl::teeStringBegin
   report_check_types -max_slew -violators

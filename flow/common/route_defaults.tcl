@@ -54,6 +54,9 @@ set eco_route_hold_check 0
 # Slew repair after the ECO route sizes up a driver whose own output is over
 # its limit
 set eco_slew_driver_sizing 0
+# Clock pins over this slew at SS after the ECO route get a buffer of their
+# own; sign-off holds them to 60 ps at TT
+set eco_clock_pin_slew_ps 90.0
 # Free sites on each side of the ECO's new cells while they are legalized
 set eco_buffer_padding 0
 # Sizing in the ECO, where a path is SLVT throughout and still misses

@@ -80,6 +80,10 @@ set eco_skew_max_buffers 2
 set eco_route_hold_check 1
 set eco_slew_driver_sizing 1
 set eco_buffer_padding 1
+# In run pass-top-16 21 register clock pins of the ID pool's deferral
+# entries read 78.9 ps at SS and 74.7 ps at TT, against sign-off's 60 ps
+# at TT, so the top's bound at SS is 60 ps.
+set eco_clock_pin_slew_ps 60.0
 
 
 # routing
