@@ -801,8 +801,8 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
 # In run pass-top-14 clock gates that the skew step delayed came out later
 # than the plan counted, and sign-off found 41 scan inputs short of hold by
 # up to 34.5 ps at SS. Where eco_route_hold_check is set, the rerouted
-# layout is timed again in each mode and corner, and every endpoint that
-# misses gets hold buffers in one more incremental route.
+# layout is timed again in each mode and corner, and every endpoint under
+# eco_route_hold_margin gets hold buffers in one more incremental route.
 proc hold_misses {db} {
   global mode_sdc
   set spef [file rootname $::env(OUTPUT_DB)].spef
@@ -823,7 +823,7 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
   set route_hold_plan {}
   set route_misses 0
   dict for {pin_name slack} [hold_misses $rerouted] {
-    if {$slack >= 0.0 || [skipped_pin $pin_name]} {
+    if {$slack >= $eco_route_hold_margin || [skipped_pin $pin_name]} {
       continue
     }
     incr route_misses

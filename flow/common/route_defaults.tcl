@@ -51,6 +51,8 @@ set eco_skew_max_buffers 0
 # A second hold pass on the layout that the ECO routed, for the endpoints
 # that its own buffers and delayed clock pins left short of hold
 set eco_route_hold_check 0
+# Hold slack below which that second pass buffers an endpoint (ps)
+set eco_route_hold_margin 0.0
 # Slew repair after the ECO route sizes up a driver whose own output is over
 # its limit
 set eco_slew_driver_sizing 0

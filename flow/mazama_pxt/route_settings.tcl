@@ -78,6 +78,10 @@ set route_repair_rounds 3
 set eco_hold_repair 1
 set eco_skew_max_buffers 2
 set eco_route_hold_check 1
+# The second hold pass left a scan input of the ID pool's write registers
+# at +0.05 ps at FF, and its own buffers and the Vt swaps after it took the
+# pin to -0.06 ps in run pass-top-17's final report.
+set eco_route_hold_margin 5.0
 set eco_slew_driver_sizing 1
 set eco_buffer_padding 1
 # In run pass-top-16 21 register clock pins of the ID pool's deferral
