@@ -352,7 +352,11 @@ planned do not exist yet. The fixes are described in the specification.
        addend to its own value (one up, one down or the limit delta with
        either), so no step passes a multiplexer of the sources. Each limit
        and home register in ``pxt_regs`` merges the written bytes into its
-       own value. Routed slack is still to be measured (open).
+       own value. On the synthesized top at SS with ideal clocks the
+       headroom registers' D pins went from 201.5 to 242.6 ps of slack, their
+       gate enables from 267.9 to 500.5 ps and the register block's limit
+       registers from 122.6 to 604.5 ps. Routed, with the fix of row 48, the
+       top met setup (run pass-top-16, sign-off slack passes).
      - every bench run at both levels in both revisions, coverage and
        mutants at the top; proofs by k-induction (SymbiYosys) that the new
        quota and register block give the earlier RTL's outputs in every
@@ -372,9 +376,13 @@ planned do not exist yet. The fixes are described in the specification.
        sends the headroom with its waiting release and charge as two flags,
        which the register block parks in the read data register's spare
        bits and adds in the ``SRC_USED`` subtraction one edge later.
-       Routed slack is still to be measured (open).
-     - every bench run at the top in both revisions and coverage; mutants
-       and a proof of equal outputs are still to run
+       Routed, the top met setup (run pass-top-16, sign-off slack passes).
+     - every bench run at the top in both revisions, coverage and mutants;
+       a proof by k-induction (SymbiYosys) that the register block and
+       quota together give the earlier RTL's outputs at every port in every
+       cycle, in both revisions, with the AXI slave itself in the proof; a
+       read of ``SRC_HOME[31]`` with bit 1 set is reached by no bench run
+       (a mutant survives)
 
 Revision B
 ----------

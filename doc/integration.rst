@@ -25,10 +25,9 @@ Clock and AXI clock enable
 clock and low in the other cycles, and must keep it alternating through both
 resets. The block's AXI clock is a gated branch of ``clk``, so the AXI
 master must run on a clock derived from ``clk`` with the same phase.
-The block's slow timing model gives its registers an insertion delay of
-389 to 716 ps from ``clk`` (run pass-top-12), the early end being the core
-reset synchronizer's output register, which is clocked 250 ps ahead on
-purpose.
+The registers see the edge 344 to 654 ps after ``clk`` at the slow corner
+(run pass-top-16's final report), the early end being the core reset
+synchronizer's output register, which is clocked 250 ps ahead on purpose.
 
 Resets
 ------

@@ -280,7 +280,20 @@ a port path stays within 40 ps of the mean register (sign-off allows
 the chain. The delayed pins count in the register skew below like any
 other. Cells on a path that is SLVT throughout and still misses are sized
 up first, and after its route the ECO buffers loads over their slew limit
-and clock pins over 90 ps at SS.
+and clock pins over a bound at SS (90 ps in the slice, 60 ps at the top,
+where a pin's TT slew came to 95% of its SS slew), and sizes up a driver
+whose own output stays over the limit. At the top it then times the
+rerouted layout again in each mode and corner and buffers every endpoint
+under 5 ps of hold in one more route. A pin that the detailed route finds
+without an access point restarts the stage, in a session of its own, with
+that pin left without ECO buffers.
+
+At the top, each loaded slice output gets a buffer at its pin in the
+repair stage, so that the slice's timing model sees a short load. In the
+slice, a clock pin over its slew limit after the first global route sends
+that stage through a second route that takes the clock nets first (run
+pass-slice-b3 had detoured an SRAM clock net over 440 um of route for 66 um
+of pin spread).
 
 The targets at the slow corner, measured by the project's clock report on
 the routed design, are:

@@ -94,6 +94,19 @@ multiplexers. The second came from a slice pin that drove 26.3 fF to the
 first repair buffer, 591 ps after the slice's clock pin with 177 ps of
 slew.
 
+The ECO stage of pass-top-15 buffered 306 hold endpoints, 19 scan inputs
+and 21 clock pins, and its detailed route stopped::
+
+    [ERROR DRT-1231] Pin u_regs.g_source\[15\].reserve_value\[1\]$_SDFF_PN0_/SI does not have access point
+
+A second ECO on the same routed database, with a free site on each side of
+the new cells and the nets of that cell and its neighbours within 2 um
+routed again after the error, met the same pin and ended its 20 iterations
+with 247 router markers spread over the strip (setup -20.4 ps after the
+buffers, flow constraints). It was stopped there, and pass-top-15 has no
+final database. The ECO now starts the stage again in a session of its own
+with such a pin left alone (commit 224e3eb), which no run has needed yet.
+
 Fixes for run pass-top-16
 -------------------------
 
@@ -103,6 +116,80 @@ Fixes for run pass-top-16
   subtraction.
 - Each loaded slice output gets a buffer at its pin in the repair stage
   (212 outputs on pass-top-15's placement).
+
+Run pass-top-16
+---------------
+
+Built from synthesis on pass-slice-19's views with the RTL and flow of
+commit 0a0dc88, in a build folder of its own holding a copy of that slice's
+databases, views and sign-off report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - pass-top-15
+     - pass-top-16
+   * - placement, after repair
+     - +4.9 ps
+     - +5.0 ps
+   * - clock tree, after repair
+     - +6.9 ps
+     - +4.6 ps (hold +8.4 ps at FF)
+   * - global route, before repair and after the last round
+     - -74.2 / -90.0 ps
+     - -153.7 / +5.1 ps (hold +9.8 ps at FF)
+   * - ECO, routed and after the Vt swaps
+     - -100.1 / -61.5 ps
+     - -12.8 / +6.9 ps
+   * - endpoints left for useful skew
+     - 26
+     - 0
+   * - final report, func SS setup and hold, FF hold
+     - (no final database)
+     - +8.3 / +17.8 / +9.0 ps
+
+The ECO buffered 136 hold endpoints (139 buffers), routed them with no
+marker, and its second hold pass found no endpoint short of hold in either
+mode at SS, TT or FF. The final report counts 53,541 cells, 8,265 hold
+buffers and 11.7% SLVT. The register clock spread is 309.9 ps at SS (344.1
+to 653.9 ps), its early end being the core reset synchronizer's output
+register, clocked 250 ps ahead on purpose.
+
+Its whole sign-off run (folder of its own, commit 224e3eb's
+configuration with the top's pending rows taken out) passed 27 checks,
+among them slack in both modes at SS, TT and FF, electrical, power, IR,
+routing, DRC, LVS, gatesim and mutants, and failed two::
+
+    FAIL  clocks       11 of 13 items passed, 736 s
+            fail slew/func/TT: 74.663 ps (at most 60), u_id_pool.u_defer.g_entry[0].u_data.q[28]$_SDFF_PN0_/CLK; 21 of 6623 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pxt_slice: .../signoff/pxt_slice/report.json says PASS, but changed since: rtl/pxt_regs.sv, rtl/pxt_quota.sv, rtl/mazama_pxt.sv
+    SIGNOFF FAIL mazama_pxt (not signed off): 27 passed; failed: clocks, levels
+
+The 21 clock pins are the ID pool deferral entries' registers, at 78.9 ps
+at SS, under the ECO's bound of 90 ps, which was set for the slice (a pin
+there read 96.4 ps at SS for 81.9 ps at TT). At the top the TT slew is 95%
+of the SS slew on these pins, so the top's bound is now 60 ps at SS
+(commit 84dc6a4). The levels check holds the slice's sign-off report to
+every RTL file that its bench read, the top's included, so the slice's
+layout of pass-slice-19 is signed off again with this RTL.
+
+Run pass-top-17 is pass-top-16's detailed route through the ECO of commit
+84dc6a4. The slew repair put buffers on seven clock nets, which delayed
+those registers' clocks (setup -11.5 ps in the ECO's own timing, +8.9 ps
+in the final report), and the second hold pass then buffered 30 endpoints.
+Its sign-off run was stopped after 23 checks, with clocks passing and
+slack failing on one scan input::
+
+    PASS  clocks       13 of 13 items passed, 762 s
+    FAIL  slack        34 of 36 items passed, 144 s
+            fail hold/func/FF: -5.7e-05 ns (at least 0), u_id_pool.u_defer.g_entry[0].u_data.q[52]$_SDFF_PN0_/QN to u_id_pool.g_write[2].u_write.q[59]$_SDFFE_PN0P_/SI; 1 of 13964 endpoints miss, by 5.7e-05 ns in all
+
+The second hold pass had read that pin at +0.05 ps at FF and so left it,
+and its own buffers and the Vt swaps after it took 0.11 ps. The pass now
+buffers every endpoint under 5 ps at the top (commit c9301d9), and run
+pass-top-18 is pass-top-16's detailed route through that ECO.
 
 Revision B's slice: clock routes at global route
 ------------------------------------------------
@@ -150,6 +237,25 @@ in the repair rounds. On revision B's tree:
 On revision A's tree (pass-slice-19) the check does not fire, and the
 stage's database matched the signed-off one in instances, placement,
 connections and guides.
+
+Run pass-slice-b4 took the slice of pass-slice-b3 (same RTL, same
+placement and tree) through the new global route stage to GDS: +5.3 ps of
+setup and +12.7 ps of hold in the final report. Its whole sign-off run
+(runs/signoff_pxt_slice_b.txt) passes 28 checks, among them slack (setup
++5.3 ps, hold +8.5 ps), frozen (outline and pins against revision A's
+final databases), routing, DRC and LVS, and fails IR::
+
+    fail drop/VDD: 0.59486 % (at most 0.5), 4.16 mV at macro_clock_driver_1 (50.112, 86.67)
+
+The worst spot is the west end of the rows, where the tree stage stands two
+SRAM clock drivers beside the register tree's root buffers (four large
+clock buffers within a micron). Revision A's signed-off slice has its worst
+spot there too, at 0.45%. The drivers are placed at their tap, and a
+placement that spreads them would change revision A's tree as well, so it
+waits for a run of both slices. The floorplan comparison of the two
+revisions' slices (scripts/compare_floorplan.tcl, written to
+runs/floorplan_compare_rev_b_slice.txt) reads FLOORPLAN MATCH: die, rows,
+macros, halos, blockages, supply shapes and 1,128 pin shapes.
 
 Not run or not checked
 ----------------------

@@ -43,3 +43,7 @@ trial-top-clusters,176f1a5,mazama_pxt,clock tree,-126.8,,,not routed,not routed,
 trial-top-sizing,176f1a5,mazama_pxt,clock tree,-69.7,-8495.0,-1.3,not routed,not routed,,,trial-top-lead's tree followed by repair_timing with the sizing move only (3 passes; 646 s at 3 threads); TNS -11.36 to -8.50 ns
 pass-slice-19,05faf94,pxt_slice,GDS,5.1,0.0,5.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,26402,52.1,pass-slice-15's detailed route through the ECO of this commit (6 threads): 49 cells sized; 8 clock pins delayed; 81 scan-input and 43 hold endpoints buffered; far loads and one clock pin over 90 ps at SS buffered after the route; whole sign-off run SIGNOFF PASS (28 passed); 980 flow hold buffers; SLVT 12.9%; register skew 119.4 ps at SS; the slice's current result
 pass-top-14,6582eea,mazama_pxt,GDS,-135.4,-47090,-34.5,0,0 router markers after the ECO route,53508,28.1,ID pool enables of commit 09e504b; slice pin lead at the slice registers' mean; sizing-only repair above 50 failing endpoints (tree -169.0 to -137.0 ps; global route -263.7 to -178.0 ps); ECO of commit 5b5f917 (8 threads; clock pins over 65 ps at SS buffered after its route) with 1130 clock pins delayed and 1187 scan-input and 82 hold endpoints buffered (4674 buffers); on pass-slice-14's views in a build folder of its own; sign-off open on slack (hold -34.5 ps at SS on scan inputs) and electrical (one pin 326.5 ps); 7772 flow hold buffers; the top's current result
+pass-top-15,f3351c9,mazama_pxt,ECO (stopped),-61.5,,,0,not finished,,,quota and register block of review row 47 on pass-slice-19's views; placement -106.1 to +4.9 ps; tree +6.9 ps after repair; first global route stopped on 11 overflowing edges (GRT-0116) and ran again with M4 and M6 adjustments of 0.15 (commit d0e4469): -74.2 ps before repair and -90.0 ps after two rounds; ECO after the Vt swaps -61.5 ps (flow constraints) with 26 endpoints left (14 read_data bits and 11 completion queue entries); its detailed route stopped on DRT-1231 at a scan input beside its hold buffer; a second ECO (commit 3ff5fc6: padding and routing the neighbourhood again) left 247 router markers and was stopped
+pass-top-16,0a0dc88,mazama_pxt,GDS,8.3,0.0,9.0,0,0 router markers after the ECO route,53541,29.2,register read of review row 48 and a buffer at each loaded slice output (212) on pass-slice-19's views; placement +5.0 ps after repair; tree +4.6 ps after repair (hold +8.4 ps at FF); global route -153.7 ps before repair and +5.1 ps after two rounds (hold +9.8 ps); ECO: -12.8 ps routed and +6.9 ps after the Vt swaps (flow constraints) with no endpoint left for useful skew; 136 hold endpoints buffered and none missing hold after the ECO route; final report func SS setup +8.3 ps and hold +17.8 ps; FF hold +9.0 ps; shift hold +10.3 ps at FF; 8265 hold buffers; SLVT 11.7%; 8 threads
+pass-slice-b4,9eb8d1c,pxt_slice (revision B),GDS,5.3,0.0,8.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,28561,55.6,pass-slice-b3's RTL and placement with the clock route check of commit 9eb8d1c: global route found one clock pin over its slew limit and routed again clock first (before repair -26.9 ps; hold -18.9 ps at FF); ECO 103 hold and skew buffers; sign-off 28 checks pass and IR fails (0.595% on VDD against 0.5%); 1162 flow hold buffers; SLVT 12.1%; 6 threads
+pass-top-17,84dc6a4,mazama_pxt,GDS,8.9,0.0,-0.1,0,0 router markers after the ECO route,,,pass-top-16's detailed route through the ECO of commit 84dc6a4 (clock pins over 60 ps at SS buffered after the ECO route; 8 threads): 136 hold endpoints buffered; slew repair put buffers on 7 nets (setup -11.5 ps in the flow's own timing); the second hold pass buffered 30 endpoints; final report func SS setup +8.9 ps and hold +9.2 ps; FF hold -0.1 ps on one scan input; sign-off run stopped after 23 checks: clocks now pass (clock pin slew at TT within 60 ps) and slack fails on that scan input alone (hold -0.057 ps at FF in both modes)

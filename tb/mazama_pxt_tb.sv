@@ -2763,6 +2763,32 @@ module mazama_pxt_tb;
     end
   endtask
 
+  // Each source below takes a byte and its complement as its home domain, so every field bit
+  // reads back once high and once low. The source stays blocked until its own home is back,
+  // because the patterns need not name an active domain.
+  task automatic home_patterns();
+    int sources[$] = {SOURCES - 1, pick(0, SOURCES - 2), pick(0, SOURCES - 2)};
+    foreach (sources[i]) begin
+      int s = sources[i];
+      bit [11:0] address = ADDR_SRC_HOME + 12'(4 * s);
+      bit [7:0] home = model.home[s];
+      bit [7:0] pattern = 8'(random32());
+      bit [31:0] data;
+      block_source(s);
+      for (int k = 0; k < 2; k++) begin
+        bit [31:0] value = {24'(random32()), k == 0 ? pattern : ~pattern};
+        axi_write(address, value);
+        axi_read(address, data);
+        if (data != 32'(value[7:0]))
+          fail($sformatf("SRC_HOME[%0d] reads %08h after a write of %08h, %08h expected", s, data, value,
+                         32'(value[7:0])));
+      end
+      axi_write(address, 32'(home));
+      axi_read(address, data);
+      source_blocked[s] = 0;
+    end
+  endtask
+
   task automatic test_regs();
     bit [31:0] data;
     axi_transaction write;
@@ -2817,6 +2843,7 @@ module mazama_pxt_tb;
       end
     end
     reads_after_inert_writes();
+    home_patterns();
     // partial writes to the table are ignored
     begin
       int d = active_domains[pick(0, active_domains.size() - 1)];
