@@ -32,7 +32,7 @@ again on the RTL of commit 84dc6a4. Top figures come from run
 pass-top-17 (RTL of commit 0a0dc88 on pass-slice-19's views, ECO of commit 84dc6a4; clock figures and counts from pass-top-16, the same run before its ECO was repeated) and its sign-off run; figures marked
 pass-top-12 are from an earlier top whose own checks were not repeated
 (runs/signoff.csv, runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt,
-runs/closure_a2.rst, runs/closure_a3.rst). A clean clone of commit 84dc6a4 with the bench step of the last commit applied ran `.ci/run` beside the layout runs (the result is given in the closing commit); the commits after 84dc6a4 change the ECO settings of the top, records, the README, pending and the documents.
+runs/closure_a2.rst, runs/closure_a3.rst). A clean clone of commit 84dc6a4 with the bench of commit c39925a applied ran `.ci/run`: 10 passed, 0 failed (1,934 s of steps, beside layout and sign-off runs); the commits after it change the top's ECO settings, records, the README, pending and the documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
