@@ -119,7 +119,7 @@ SLICE_ROUTE_INPUTS := flow/pxt_slice/route_settings.tcl flow/common/route_defaul
 define slice_stage
 $(SLICE)/$(1).odb: $(2) $(call sums,$(3) $(4) $(SLICE_INPUTS))
 	@mkdir -p $(SLICE)/logs
-	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(SLICE_SETTINGS) ECO_REPAIR=$(ECO_REPAIR) \
+	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(SLICE_SETTINGS) ECO_REPAIR=$(ECO_REPAIR) REV=$(REV) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(SLICE)/logs/times.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(SLICE)/logs/$(1).log
 endef

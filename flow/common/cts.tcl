@@ -405,7 +405,17 @@ proc feed_buffer {buffer tap} {
   $driven setSigType CLOCK
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $driven
-  $driver setLocation $tx $ty
+  # With macro_driver_at_turn set, the driver stands where the wire from
+  # the tap turns toward the pin's buffer (the buffer's x, the tap's y), so
+  # that drivers fed from one tap stand apart from each other and from the
+  # tap's own buffers. At the tap, four drivers and the register tree's
+  # root buffers stood within 1 x 2 um, the worst static drop of revision
+  # B's slice (run pass-slice-b4: 0.595% on VDD against 0.5%).
+  if {[info exists ::macro_driver_at_turn] && $::macro_driver_at_turn} {
+    $driver setLocation $x $ty
+  } else {
+    $driver setLocation $tx $ty
+  }
   $driver setPlacementStatus PLACED
   $input connect $driven
   incr driver_index

@@ -21,6 +21,16 @@ set clock_gate_split_size 16
 # lead the mean by the SRAMs' 50 ps.
 set early_clock_registers {read_select* 50}
 
+# Revision B's slice drew its worst static drop where four SRAM clock
+# drivers stood at their tap beside the register tree's root buffers (run
+# pass-slice-b4: 0.595% on VDD against 0.5%; revision A's signed-off slice
+# read 0.45% there), so its drivers stand where their wires turn toward the
+# SRAMs (cts.tcl). Revision A keeps the tree that it was signed off with.
+# The slice's stages get REV from the Makefile.
+if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
+  set macro_driver_at_turn 1
+}
+
 # ECO
 # Hold at the fast corner still missed by 4 to 9 ps in the free-row search
 # after routing (runs pass-slice-11 and -12), so the ECO buffers the
