@@ -260,7 +260,13 @@ A fed pin's buffer always stands beside the pin. A tap farther than 50 um
 drives the wire to it through a driver buffer of its own, since a buffer
 moved to the tap left an SRAM clock pin at 150 ps of slew (run
 pass-slice-11). The SRAMs of run pass-slice-7 led by 19 ps, and those of
-run pass-slice-12 by 52 ps on average (21 to 77 ps).
+run pass-slice-12 by 52 ps on average (21 to 77 ps). The driver stands at
+its tap, except in revision B's slice, where it stands where the wire
+turns from the tap's row toward the SRAM: there the four drivers of the
+lower SRAM row stood at the tap with the register tree's root buffers
+within 1 x 2 um, the worst static drop of run pass-slice-b4 (0.595% on
+VDD against 0.5%). Revision A's slice, signed off with its drivers at the
+tap and 0.45% there, keeps its tree.
 
 The tree is estimated on M5 and built without wide-spacing rules, which
 freed tracks over the SRAM rows. It is built for ``clk`` alone: with
