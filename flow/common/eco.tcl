@@ -724,6 +724,29 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
     if {[get_property $pin direction] ne "input"} {
       continue
     }
+    # The input of a clock tree buffer or inverter over its limit gets its
+    # net's driver at the next size, whatever eco_slew_driver_sizing says.
+    # Its slew comes from the tree's long wire, and a buffer beside it, as
+    # for a signal load, delays that leaf's registers alone: in run
+    # pass-slice-b5 leaf 15 of the register tree read 329 ps at SS at the
+    # end of a level-1 net that spans both channels, and the BUFx4 put
+    # beside it left two pins over and bank 5's free-row search registers
+    # 100 ps after the mean at FF, missing hold by 8.6 ps.
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set load_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$load_net getSigType] eq "CLOCK"
+        && [regexp {^(BUF|INV)} [[$load_inst getMaster] getName]]} {
+      set driver_inst NULL
+      foreach iterm [$load_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_inst [$iterm getInst]
+        }
+      }
+      if {$driver_inst ne "NULL" && $driver_inst ni $weak_drivers} {
+        lappend weak_drivers $driver_inst
+      }
+      continue
+    }
     set net_name [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $far_loads $net_name] || $pin_name ni [dict get $far_loads $net_name]} {
       dict lappend far_loads $net_name $pin_name
