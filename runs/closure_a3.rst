@@ -191,6 +191,64 @@ and its own buffers and the Vt swaps after it took 0.11 ps. The pass now
 buffers every endpoint under 5 ps at the top (commit c9301d9), and run
 pass-top-18 is pass-top-16's detailed route through that ECO.
 
+Run pass-top-18: revision A's top signed off
+--------------------------------------------
+
+Run pass-top-18 is pass-top-16's detailed route through the ECO of commit
+c9301d9 (8 threads). The first hold pass buffered 136 endpoints, the slew
+repair put buffers on seven nets, and after the ECO route func hold read
+-27.6 ps at SS and -17.1 ps at FF on 30 to 66 endpoints before the second
+pass, which buffered the 36 endpoints under its 5 ps margin (90 buffers,
+1,588 nets routed again, no router marker). The final report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - +7.8 ps
+     - +17.8 ps
+   * - func FF
+     - +195.3 ps
+     - +5.9 ps
+   * - shift SS
+     - +101.9 ps
+     - +29.5 ps
+   * - shift FF
+     - +415.3 ps
+     - +10.3 ps
+
+53,638 cells (taps apart), 8,265 hold buffers from the flow, SLVT 11.6%.
+
+Its whole sign-off run (runs/signoff_mazama_pxt.txt) reads SIGNOFF PASS
+with 29 checks, among them slack (setup +7.8 ps, hold +5.9 ps), clocks,
+routing, DRC, LVS, IR, gate-level simulation, mutants and levels, the
+last against the slice's sign-off run of the same checkout (SIGNOFF PASS,
+28 checks, runs/signoff_pxt_slice.txt). A first whole run, made from a
+checkout with the build folder given by an absolute path, failed levels
+alone: the slice's report of a run made that way lists no GDS among its
+inputs, so the top's check found no run that had judged the slice's GDS.
+Both sign-off runs now start from a checkout whose build folder holds the
+layout.
+
+The project's own checks on pass-top-18 (run from the same checkout):
+
+- flat timing (both netlists, each slice's SPEF): func setup at SS +5.2 ps
+  inside the slices, +25.7 ps between top and slices, +7.8 ps top only;
+  func hold at FF +8.7, +27.2 and +5.9 ps; shift mode met at SS and FF;
+- scan-sim-top: 8 chains, 19,519 flops, every chain shifts (PASS);
+- scan-enable-top: 20,531 SE pins constant in both modes (PASS);
+- ir-top: 1.79% on VDD and 1.31% on VSS with the bump model (PASS against
+  2.5%); with the slice's 0.445% and 0.410% (ir-slice, workload activity)
+  2.24% and 1.72% in all, within the 3% per rail;
+- clock-report-top: register skew 336.8 ps at SS (344.4 to 681.2 ps, mean
+  616.4 ps), fails the 80 ps target (pending); the slices' clock pins at
+  323.2 to 340.6 ps;
+- targets-top: strip utilization 36.1%, fails 40% to 60% (pending); the
+  rest pass.
+
 Revision B's slice: clock routes at global route
 ------------------------------------------------
 
@@ -256,6 +314,42 @@ waits for a run of both slices. The floorplan comparison of the two
 revisions' slices (scripts/compare_floorplan.tcl, written to
 runs/floorplan_compare_rev_b_slice.txt) reads FLOORPLAN MATCH: die, rows,
 macros, halos, blockages, supply shapes and 1,128 pin shapes.
+
+Revision B's slice: the SRAM clock drivers, and the register tree
+------------------------------------------------------------------
+
+The tree stage now stands revision B's SRAM clock drivers where their wires
+turn from the tap's row toward the SRAMs (commit 8bd435f); revision A's
+stay at the tap. Moved so by hand on pass-slice-b4's layout and legalized,
+the project's own IR analysis (default activity) read 3.1 mV at the root in
+place of 5.1 mV. Run pass-slice-b5 rebuilt the slice from the tree stage
+with it (8 threads): global route found five clock pins over their slew
+limit and routed again clock first; -58.0 ps before repair and -41.5 ps
+after one round. Its ECO brought setup to +2.0 ps, but its slew step
+buffered a leaf input of the register tree (``clkbuf_leaf_15_clk_regs/A``,
+329 ps at SS against 320 ps) with a BUFx4 beside it, which left bank 5's
+free-row search registers 100 ps after the mean register at FF (hold
+-8.6 ps). The slew step now sizes the driver of a clock tree net instead
+(commit 3294d13); the ECO run again with it gave +10.5 ps of setup and
+-0.6 ps of hold at FF, and a sign-off run of slack, electrical, clocks and
+IR alone (``--only``) passed IR at 0.43% on VDD and 0.37% on VSS, the
+worst spot now at ``clkbuf_1_1_0_clk_regs`` as in revision A, and failed::
+
+    fail slew/func/SS: 2 pins over; worst clkbuf_leaf_16_clk_regs/A 0.347 ns (at most 0.32), clkbuf_leaf_15_clk_regs/A 0.3407 ns (at most 0.32)
+    fail hold/func/FF: -0.00064 ns (at least 0), pending.entry[6].id[1]$_DFF_P_/QN to pending.entry[6].valid$_SDFF_PN0_/D; 2 of 7724 endpoints miss, by 0.000934 ns in all
+
+The net is the register tree's level-1 net ``clknet_1_0_0_clk_regs``: one
+BUFx12 drives nine leaf buffers over both channels. After the detailed
+route it had 272 um of wire, 111 um on M5 and 155 um on M6; rerouted by
+the ECO after its driver was sized, it had 287 um with 113 um on M3, and
+its far leaves read 341 and 347 ps at every corner, so the slew is the
+wire's. The tree builder clusters the register tree's 311 sinks into 18
+leaves and stops its H-tree after one level once a region holds at most 15
+leaves, so each of the two level-1 nets spans half the slice. Revision A's
+tree has the same shape (300 sinks, 18 leaves; 234 um on that net, which
+passed). Revision B's slice now builds leaves of at most 8 sinks (commit
+28a28b5), more than 30 of them, which gives the H-tree a second level;
+run pass-slice-b6 rebuilds the slice from the tree stage with it.
 
 Not run or not checked
 ----------------------

@@ -47,3 +47,4 @@ pass-top-15,f3351c9,mazama_pxt,ECO (stopped),-61.5,,,0,not finished,,,quota and 
 pass-top-16,0a0dc88,mazama_pxt,GDS,8.3,0.0,9.0,0,0 router markers after the ECO route,53541,29.2,register read of review row 48 and a buffer at each loaded slice output (212) on pass-slice-19's views; placement +5.0 ps after repair; tree +4.6 ps after repair (hold +8.4 ps at FF); global route -153.7 ps before repair and +5.1 ps after two rounds (hold +9.8 ps); ECO: -12.8 ps routed and +6.9 ps after the Vt swaps (flow constraints) with no endpoint left for useful skew; 136 hold endpoints buffered and none missing hold after the ECO route; final report func SS setup +8.3 ps and hold +17.8 ps; FF hold +9.0 ps; shift hold +10.3 ps at FF; 8265 hold buffers; SLVT 11.7%; 8 threads
 pass-slice-b4,9eb8d1c,pxt_slice (revision B),GDS,5.3,0.0,8.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,28561,55.6,pass-slice-b3's RTL and placement with the clock route check of commit 9eb8d1c: global route found one clock pin over its slew limit and routed again clock first (before repair -26.9 ps; hold -18.9 ps at FF); ECO 103 hold and skew buffers; sign-off 28 checks pass and IR fails (0.595% on VDD against 0.5%); 1162 flow hold buffers; SLVT 12.1%; 6 threads
 pass-top-17,84dc6a4,mazama_pxt,GDS,8.9,0.0,-0.1,0,0 router markers after the ECO route,,,pass-top-16's detailed route through the ECO of commit 84dc6a4 (clock pins over 60 ps at SS buffered after the ECO route; 8 threads): 136 hold endpoints buffered; slew repair put buffers on 7 nets (setup -11.5 ps in the flow's own timing); the second hold pass buffered 30 endpoints; final report func SS setup +8.9 ps and hold +9.2 ps; FF hold -0.1 ps on one scan input; sign-off run stopped after 23 checks: clocks now pass (clock pin slew at TT within 60 ps) and slack fails on that scan input alone (hold -0.057 ps at FF in both modes)
+pass-top-18,c9301d9,mazama_pxt,GDS,7.8,0.0,5.9,0,0 router markers after the ECO route; sign-off routing and DRC clean,53638,29.2,pass-top-16's detailed route through the ECO of commit c9301d9 (second hold pass margin 5 ps; 8 threads): 136 hold endpoints buffered; slew repair on 7 nets; the second hold pass buffered 36 endpoints (func hold after the ECO route -27.6 ps at SS before it); final report func SS setup +7.8 ps and hold +17.8 ps; FF hold +5.9 ps; shift hold +10.3 ps at FF; whole sign-off SIGNOFF PASS with 29 checks (setup +7.8 ps, hold +5.9 ps); flat timing met in both modes at SS and FF; scan shift 8 chains, 19,519 flops; clock report skew 336.8 ps at SS; strip 36.1%; 8265 flow hold buffers; SLVT 11.6%
