@@ -25,9 +25,11 @@ Clock and AXI clock enable
 clock and low in the other cycles, and must keep it alternating through both
 resets. The block's AXI clock is a gated branch of ``clk``, so the AXI
 master must run on a clock derived from ``clk`` with the same phase.
-The registers see the edge 344 to 654 ps after ``clk`` at the slow corner
-(run pass-top-16's final report), the early end being the core reset
-synchronizer's output register, which is clocked 250 ps ahead on purpose.
+The registers see the edge 344 to 681 ps after ``clk`` at the slow corner
+(mean 616 ps; 280 to 521 ps at TT; signed-off run pass-top-18, own clock
+report), the core reset synchronizer's output register being clocked 250
+ps ahead of the mean on purpose. The slices' clock pins see it 323 to 341
+ps after ``clk`` at SS, and the two domain-table SRAMs 558 to 569 ps.
 
 Resets
 ------
@@ -66,9 +68,10 @@ at the west edge, so that every bump of either rail lies over straps of
 its own rail. M8 straps are 2.0 um on a 10 um pitch. Static drop is shared
 as 2.5% for the top and 0.5% for each slice. The SRAMs are taken at 3 mW
 for each 256x64 macro and 1.5 mW for each 256x32 macro, and the slices at
-the power of the sustained-traffic workload. Our own analysis of runs
-pass-top-12 and pass-slice-12 reads 1.91% on VDD and 1.56% on VSS at the
-top and 0.33% and 0.41% in a slice, 2.23% and 1.97% together.
+the power of the sustained-traffic workload. Our own analysis of the
+signed-off runs pass-top-18 and pass-slice-19 reads 1.79% on VDD and 1.31%
+on VSS at the top and 0.45% and 0.41% in a slice, 2.24% and 1.72%
+together. Sign-off's own IR check passes at both levels.
 
 Scan
 ----
