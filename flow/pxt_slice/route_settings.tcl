@@ -27,20 +27,8 @@ set early_clock_registers {read_select* 50}
 # read 0.45% there), so its drivers stand where their wires turn toward the
 # SRAMs (cts.tcl). Revision A keeps the tree that it was signed off with.
 # The slice's stages get REV from the Makefile.
-#
-# The register tree of both revisions clusters its 311 sinks into 18 leaf
-# buffers, and the tree builder's H-tree stops after one level once a
-# region holds at most 15 of them, so each of two level-1 buffers drives
-# nine leaves over both channels. In revision B's slice that net
-# (clknet_1_0_0_clk_regs) came out of the detailed route at 272 um and left
-# two leaf inputs at 329 ps at SS against 320 ps after the ECO route; rerouted
-# by the ECO's slew step it took 113 um of M3 and read 347 ps at every
-# corner (run pass-slice-b5, sign-off electrical). With leaves of at most 8
-# sinks the tree has more than 30 of them and builds a second level, which
-# halves the region that each upper net spans.
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   set macro_driver_at_turn 1
-  set cts_cluster_size 8
 }
 
 # ECO
