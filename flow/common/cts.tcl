@@ -108,6 +108,102 @@ if {[info exists clock_leaf_reach]} {
   }
 }
 
+# wide upper tree nets
+# Where a level sets clock_net_split_span (um), an upper net of the tree,
+# one that feeds only buffers and inverters, whose loads and driver span
+# more than that (half perimeter of their box) is split where its loads lie
+# farthest apart in x: the group farther from the driver moves to a second
+# driver of the same size beside the first, on the same input, so that both
+# groups keep their arrival. The tree builder stops its H-tree once a region
+# holds at most 15 leaves, and in revision B's slice one level-1 buffer
+# drove nine leaves over both channels (clknet_1_0_0_clk_regs, 272 um after
+# the detailed route), which left two leaf inputs at 341 and 347 ps against
+# 320 ps after the ECO (run pass-slice-b5). A tree of smaller leaves, with a
+# second level, detoured signal nets at global route (run pass-slice-b6).
+proc split_wide_clock_nets {block span_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set upper 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend loads $iterm
+      } else {
+        set upper 0
+      }
+    }
+    if {!$upper || $driver eq "NULL" || [llength $loads] < 2
+        || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set xs [list $dx]
+    set ys [list $dy]
+    set placed {}
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend placed [list $load $x]
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+      + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$span <= $span_um} {
+      continue
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < [llength $placed]} {incr i} {
+      set g [expr {[lindex $placed $i 1] - [lindex $placed [expr {$i - 1}] 1]}]
+      if {$g > $gap} {
+        set gap $g
+        set cut $i
+      }
+    }
+    set west [lrange $placed 0 [expr {$cut - 1}]]
+    set east [lrange $placed $cut end]
+    # The group whose mean x lies farther from the driver moves.
+    set west_mean [expr {[tcl::mathop::+ {*}[lmap entry $west {lindex $entry 1}]] / double([llength $west])}]
+    set east_mean [expr {[tcl::mathop::+ {*}[lmap entry $east {lindex $entry 1}]] / double([llength $east])}]
+    set moved [expr {abs($west_mean - $dx) > abs($east_mean - $dx) ? $west : $east}]
+    set old_driver [$driver getInst]
+    set input [[$old_driver findITerm A] getNet]
+    set name [$old_driver getName]_split
+    set clone [odb::dbInst_create $block [$old_driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block [$net getName]_split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $clone_net
+    $clone setLocation $dx $dy
+    $clone setPlacementStatus PLACED
+    foreach entry $moved {
+      set load [lindex $entry 0]
+      $load disconnect
+      $load connect $clone_net
+    }
+    puts [format "cts: %s spans %.1f um; %d of its %d loads move to %s, split at a gap of %.1f um" \
+      [$net getName] $span [llength $moved] [llength $loads] $name [expr {$gap / double($dbu)}]]
+    incr split
+  }
+  return $split
+}
+if {[info exists clock_net_split_span]} {
+  set split_count [split_wide_clock_nets $block $clock_net_split_span]
+  puts "cts: $split_count upper tree nets split"
+  if {$split_count > 0} {
+    detailed_placement
+  }
+}
+
 # Port budgets follow the tree from here.
 foreach root $region_roots {
   delete_clock [get_clocks [[lindex $root 1] getName]]

@@ -27,8 +27,12 @@ set early_clock_registers {read_select* 50}
 # read 0.45% there), so its drivers stand where their wires turn toward the
 # SRAMs (cts.tcl). Revision A keeps the tree that it was signed off with.
 # The slice's stages get REV from the Makefile.
+# Its register tree's level-1 net over both channels (272 um) left two
+# leaf inputs over their slew limit after the ECO (run pass-slice-b5), so
+# an upper tree net that spans more than 120 um is split (cts.tcl).
 if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
   set macro_driver_at_turn 1
+  set clock_net_split_span 120
 }
 
 # ECO
