@@ -347,9 +347,30 @@ wire's. The tree builder clusters the register tree's 311 sinks into 18
 leaves and stops its H-tree after one level once a region holds at most 15
 leaves, so each of the two level-1 nets spans half the slice. Revision A's
 tree has the same shape (300 sinks, 18 leaves; 234 um on that net, which
-passed). Revision B's slice now builds leaves of at most 8 sinks (commit
-28a28b5), more than 30 of them, which gives the H-tree a second level;
-run pass-slice-b6 rebuilds the slice from the tree stage with it.
+passed).
+
+Run pass-slice-b6 (commit 28a28b5) built revision B's register tree from
+leaves of at most 8 sinks: 42 leaves and a second H-tree level. Its global
+route read -474.7 ps of setup before repair and, after the repair's
+reroute, -153.0 ps with 46 slew violations (signal nets detoured to 765 ps
+of slew, M3 at 72.9% of its resource), against pass-slice-b5's -58.0 and
+-41.5 ps with none. It was stopped in its detailed route, and the setting
+was taken out (commit 27a5507).
+
+Run pass-slice-b7 (commit 6ccc3f6) keeps the tree builder's result and
+splits each upper tree net that spans more than 120 um at the widest gap
+between its loads in x, the far group on a second driver of the same size
+beside the first. Four nets were split, among them
+``clknet_1_0_0_clk_regs`` (158.9 um, three of its nine leaves moved, at a
+gap of 31.0 um) and the two level-1 nets of the clock gates' tree. The
+tree came out 18 ps faster at the registers (mean 278.9 ps against
+296.1 ps at SS), and the SRAMs of banks 2 and 3, whose lead correction
+found no tap between 112.6 and 222.8 ps, see the edge 52 ps earlier than
+their target (103 ps ahead of the mean register against 50 ps); banks 0
+and 9 are 32 and 19 ps early. Global route found three clock pins over
+their slew limit and routed again clock first: -34.4 ps of setup and
+-30.2 ps of hold at FF before repair, -0.3 ps and +2.1 ps after one round,
+with no slew violation. The detailed route left no marker.
 
 Not run or not checked
 ----------------------

@@ -48,3 +48,5 @@ pass-top-16,0a0dc88,mazama_pxt,GDS,8.3,0.0,9.0,0,0 router markers after the ECO 
 pass-slice-b4,9eb8d1c,pxt_slice (revision B),GDS,5.3,0.0,8.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,28561,55.6,pass-slice-b3's RTL and placement with the clock route check of commit 9eb8d1c: global route found one clock pin over its slew limit and routed again clock first (before repair -26.9 ps; hold -18.9 ps at FF); ECO 103 hold and skew buffers; sign-off 28 checks pass and IR fails (0.595% on VDD against 0.5%); 1162 flow hold buffers; SLVT 12.1%; 6 threads
 pass-top-17,84dc6a4,mazama_pxt,GDS,8.9,0.0,-0.1,0,0 router markers after the ECO route,,,pass-top-16's detailed route through the ECO of commit 84dc6a4 (clock pins over 60 ps at SS buffered after the ECO route; 8 threads): 136 hold endpoints buffered; slew repair put buffers on 7 nets (setup -11.5 ps in the flow's own timing); the second hold pass buffered 30 endpoints; final report func SS setup +8.9 ps and hold +9.2 ps; FF hold -0.1 ps on one scan input; sign-off run stopped after 23 checks: clocks now pass (clock pin slew at TT within 60 ps) and slack fails on that scan input alone (hold -0.057 ps at FF in both modes)
 pass-top-18,c9301d9,mazama_pxt,GDS,7.8,0.0,5.9,0,0 router markers after the ECO route; sign-off routing and DRC clean,53638,29.2,pass-top-16's detailed route through the ECO of commit c9301d9 (second hold pass margin 5 ps; 8 threads): 136 hold endpoints buffered; slew repair on 7 nets; the second hold pass buffered 36 endpoints (func hold after the ECO route -27.6 ps at SS before it); final report func SS setup +7.8 ps and hold +17.8 ps; FF hold +5.9 ps; shift hold +10.3 ps at FF; whole sign-off SIGNOFF PASS with 29 checks (setup +7.8 ps, hold +5.9 ps); flat timing met in both modes at SS and FF; scan shift 8 chains, 19,519 flops; clock report skew 336.8 ps at SS; strip 36.1%; 8265 flow hold buffers; SLVT 11.6%
+pass-slice-b5,3294d13,pxt_slice (revision B),GDS,10.5,0.0,-0.6,0,0 router markers after the ECO route,,,pass-slice-b4's placement with the SRAM clock drivers where their wires turn (commit 8bd435f; 8 threads): global route found five clock pins over their slew limit and routed again clock first (-58.0 ps before repair; -41.5 ps and -20.4 ps of hold at FF after one round); the ECO's slew step (first with a buffer beside a leaf input: hold -8.6 ps at FF; run again with the ECO of commit 3294d13 sizing the tree net's driver) left clkbuf_leaf_15 and _16 of the register tree at 341 and 347 ps against 320 ps; final report setup +10.5 ps at SS and hold -0.6 ps at FF; sign-off of slack, electrical, clocks and IR alone: IR passes (0.43% VDD, 0.37% VSS), slack and electrical fail
+pass-slice-b6,28a28b5,pxt_slice (revision B),detailed route (stopped),-153.0,,-39.4,0,not finished,,,register tree leaves of at most 8 sinks (42 leaves, a second H-tree level): global route -474.7 ps before repair, -153.0 ps with 46 slew violations after one round (signal nets at up to 765 ps of slew; M3 at 72.9%); stopped; setting taken out
