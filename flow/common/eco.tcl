@@ -732,9 +732,11 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
     # end of a level-1 net that spans both channels, and the BUFx4 put
     # beside it left two pins over and bank 5's free-row search registers
     # 100 ps after the mean at FF, missing hold by 8.6 ps.
+    # The net is found through the timer, since findNet takes no escaped
+    # name: a bus bit's net stopped the top's ECO here (run rc1-top-a).
     set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set load_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {[$load_net getSigType] eq "CLOCK"
+    set load_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$load_inst ne "NULL" && $load_net ne "NULL" && [$load_net getSigType] eq "CLOCK"
         && [regexp {^(BUF|INV)} [[$load_inst getMaster] getName]]} {
       set driver_inst NULL
       foreach iterm [$load_net getITerms] {
