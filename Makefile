@@ -292,7 +292,7 @@ TOP_ROUTE_INPUTS := flow/mazama_pxt/route_settings.tcl flow/common/route_default
 define top_stage
 $(TOP)/$(1).odb: $(2) $(call sums,$(3) $(4) $(TOP_INPUTS))
 	@mkdir -p $(TOP)/logs
-	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) ECO_REPAIR=$(ECO_REPAIR) \
+	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) ECO_REPAIR=$(ECO_REPAIR) REV=$(REV) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP)/logs/times.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(TOP)/logs/$(1).log
 endef
@@ -375,10 +375,18 @@ $(TOP_VIEWS)/mazama_pxt.%: $(TOP)/final.%
 $(TOP_VIEWS)/mazama_pxt.sdc: $(call sums,constraints/mazama_pxt/func.sdc)
 	@mkdir -p $(TOP_VIEWS)
 	cp constraints/mazama_pxt/func.sdc $@
+# The shift mode's constraints beside the functional ones. One SPEF serves
+# every corner, since the kit has one set of extraction rules for all.
+$(SLICE_VIEWS)/pxt_slice_shift.sdc: $(call sums,constraints/pxt_slice/shift.sdc)
+	cp constraints/pxt_slice/shift.sdc $@
+$(TOP_VIEWS)/mazama_pxt_shift.sdc: $(call sums,constraints/mazama_pxt/shift.sdc)
+	@mkdir -p $(TOP_VIEWS)
+	cp constraints/mazama_pxt/shift.sdc $@
 
 HANDOFF := $(TOP_SLICE_VIEWS) $(foreach kind,gds v spef sdc,$(SLICE_VIEWS)/pxt_slice.$(kind)) \
+  $(SLICE_VIEWS)/pxt_slice_shift.sdc \
   $(foreach corner,slow fast typical,$(TOP_VIEWS)/mazama_pxt_$(corner).lib) $(TOP_VIEWS)/mazama_pxt.lef \
-  $(foreach kind,gds v spef sdc,$(TOP_VIEWS)/mazama_pxt.$(kind))
+  $(foreach kind,gds v spef sdc,$(TOP_VIEWS)/mazama_pxt.$(kind)) $(TOP_VIEWS)/mazama_pxt_shift.sdc
 
 .PHONY: handoff
 handoff: $(HANDOFF)
@@ -617,9 +625,13 @@ floorplan-compare-rev-b: $(foreach level,pxt_slice mazama_pxt,$(REV_B_LAYOUT)/$(
 # the top, and then the project's own checks. Every part runs even when one
 # before it fails, and the target fails at the end if any did. make signoff
 # runs both revisions, side by side under -j 2, since their trees are apart.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Then, with RELEASE=1 (the
+# default), each level is run again with --release, the release bars, into
+# the same folder, so that the top's levels check reads the slice's release
+# run; RELEASE=0 leaves the release runs out.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+RELEASE ?= 1
 OWN_CHECKS := scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults flat-timing ir-slice ir-top \
   targets-slice targets-top scan-enable-slice scan-enable-top scan-enable-faults floorplan-compare-faults \
   clock-report-slice clock-report-top clock-report-flat
@@ -639,6 +651,12 @@ signoff-rev: handoff
 	signoff run signoff/mazama_pxt.toml $(SIGNOFF_VARS) --out $(LAYOUT)/signoff/mazama_pxt \
 	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	if [ "$(RELEASE)" = 1 ]; then \
+	  for level in pxt_slice mazama_pxt; do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_VARS) --release --out $(LAYOUT)/signoff/$$level \
+	      -j $(SIGNOFF_CORES) || status=1; \
+	  done; \
+	fi; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_$(REV))
