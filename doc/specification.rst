@@ -1775,6 +1775,51 @@ stands on a multiple of the M5 pitch (0.048 um), so global route moves
 slices 1 to 3 by 12 to 24 nm, and the channels come out at 10.032, 10.080
 and 10.032 um.
 
+Planned and measured size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sized the slice at about 26,500 placed cells and the top at about
+14,500 cells of its own. The figures below are the synthesized netlists of
+the release build (run rc1, the ``make signoff`` of the commit that the
+release notes name) and the routed databases of the signed-off runs; they
+replace the plan's estimates for the integration of either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized, revision A
+     - synthesized, revision B
+     - routed, revision A
+   * - slice
+     - 26,500 placed
+     - 23,051 cells and 10 SRAMs
+     - 25,566 cells (+10.9%)
+     - 26,402 cells (pass-slice-19)
+   * - top, own cells
+     - 14,500
+     - 42,012 cells, 2 SRAMs, 4 slices
+     - 43,561 cells (+3.7%)
+     - 53,638 cells (pass-top-18)
+
+The slice came out near its plan. The top has almost three times the
+planned cells. Its netlist is flat, so logic cells cannot be told apart by
+unit, but its 6,623 registers and 248 clock gates can: the completion path
+1,979 registers (the completion output queue and its stage registers), the
+register block 1,812 (the per-source and per-domain registers and the read
+data path), the quota 1,073 (headroom, used and reserve counts of every
+source), the ID pool 884 and the request path 854 (the request output queue
+and its stages), the clock and reset block 13 and the two domain tables' access 8. The plan had counted the
+queues and the per-source registers as a few hundred flops each; with
+their write enables, read multiplexers and clock gates they make most of
+the top's logic. The routed top adds 8,265 hold buffers from the flow
+(design review, fault 12) and the tree, which is most of the difference
+between its synthesized and routed counts. Revision B adds the retire queue
+(285 registers) and the timeout interval register at the top, and the
+scanner, the retire stage and the entry's epoch and retired-flag logic in
+each slice.
+
 Timing of the lookup stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
