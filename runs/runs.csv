@@ -47,6 +47,11 @@ pass-top-15,f3351c9,mazama_pxt,ECO (stopped),-61.5,,,0,not finished,,,quota and 
 pass-top-16,0a0dc88,mazama_pxt,GDS,8.3,0.0,9.0,0,0 router markers after the ECO route,53541,29.2,register read of review row 48 and a buffer at each loaded slice output (212) on pass-slice-19's views; placement +5.0 ps after repair; tree +4.6 ps after repair (hold +8.4 ps at FF); global route -153.7 ps before repair and +5.1 ps after two rounds (hold +9.8 ps); ECO: -12.8 ps routed and +6.9 ps after the Vt swaps (flow constraints) with no endpoint left for useful skew; 136 hold endpoints buffered and none missing hold after the ECO route; final report func SS setup +8.3 ps and hold +17.8 ps; FF hold +9.0 ps; shift hold +10.3 ps at FF; 8265 hold buffers; SLVT 11.7%; 8 threads
 pass-slice-b4,9eb8d1c,pxt_slice (revision B),GDS,5.3,0.0,8.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,28561,55.6,pass-slice-b3's RTL and placement with the clock route check of commit 9eb8d1c: global route found one clock pin over its slew limit and routed again clock first (before repair -26.9 ps; hold -18.9 ps at FF); ECO 103 hold and skew buffers; sign-off 28 checks pass and IR fails (0.595% on VDD against 0.5%); 1162 flow hold buffers; SLVT 12.1%; 6 threads
 pass-top-17,84dc6a4,mazama_pxt,GDS,8.9,0.0,-0.1,0,0 router markers after the ECO route,,,pass-top-16's detailed route through the ECO of commit 84dc6a4 (clock pins over 60 ps at SS buffered after the ECO route; 8 threads): 136 hold endpoints buffered; slew repair put buffers on 7 nets (setup -11.5 ps in the flow's own timing); the second hold pass buffered 30 endpoints; final report func SS setup +8.9 ps and hold +9.2 ps; FF hold -0.1 ps on one scan input; sign-off run stopped after 23 checks: clocks now pass (clock pin slew at TT within 60 ps) and slack fails on that scan input alone (hold -0.057 ps at FF in both modes)
-pass-top-18,c9301d9,mazama_pxt,GDS,7.8,0.0,5.9,0,0 router markers after the ECO route; sign-off routing and DRC clean,53638,29.2,pass-top-16's detailed route through the ECO of commit c9301d9 (second hold pass margin 5 ps; 8 threads): 136 hold endpoints buffered; slew repair on 7 nets; the second hold pass buffered 36 endpoints (func hold after the ECO route -27.6 ps at SS before it); final report func SS setup +7.8 ps and hold +17.8 ps; FF hold +5.9 ps; shift hold +10.3 ps at FF; whole sign-off SIGNOFF PASS with 29 checks (setup +7.8 ps, hold +5.9 ps); flat timing met in both modes at SS and FF; scan shift 8 chains, 19,519 flops; clock report skew 336.8 ps at SS; strip 36.1%; 8265 flow hold buffers; SLVT 11.6%
-pass-slice-b5,3294d13,pxt_slice (revision B),GDS,10.5,0.0,-0.6,0,0 router markers after the ECO route,,,pass-slice-b4's placement with the SRAM clock drivers where their wires turn (commit 8bd435f; 8 threads): global route found five clock pins over their slew limit and routed again clock first (-58.0 ps before repair; -41.5 ps and -20.4 ps of hold at FF after one round); the ECO's slew step (first with a buffer beside a leaf input: hold -8.6 ps at FF; run again with the ECO of commit 3294d13 sizing the tree net's driver) left clkbuf_leaf_15 and _16 of the register tree at 341 and 347 ps against 320 ps; final report setup +10.5 ps at SS and hold -0.6 ps at FF; sign-off of slack, electrical, clocks and IR alone: IR passes (0.43% VDD, 0.37% VSS), slack and electrical fail
-pass-slice-b6,28a28b5,pxt_slice (revision B),detailed route (stopped),-153.0,,-39.4,0,not finished,,,register tree leaves of at most 8 sinks (42 leaves, a second H-tree level): global route -474.7 ps before repair, -153.0 ps with 46 slew violations after one round (signal nets at up to 765 ps of slew; M3 at 72.9%); stopped; setting taken out
+pass-top-18,c9301d9,mazama_pxt,GDS,7.8,0.0,5.9,0,0 router markers after the ECO route; sign-off routing and DRC clean,53638,29.2,"pass-top-16's detailed route through the ECO of commit c9301d9 (second hold pass margin 5 ps; 8 threads): 136 hold endpoints buffered; slew repair on 7 nets; the second hold pass buffered 36 endpoints (func hold after the ECO route -27.6 ps at SS before it); final report func SS setup +7.8 ps and hold +17.8 ps; FF hold +5.9 ps; shift hold +10.3 ps at FF; whole sign-off SIGNOFF PASS with 29 checks (setup +7.8 ps, hold +5.9 ps); flat timing met in both modes at SS and FF; scan shift 8 chains, 19,519 flops; clock report skew 336.8 ps at SS; strip 36.1%; 8265 flow hold buffers; SLVT 11.6%"
+pass-slice-b5,3294d13,pxt_slice (revision B),GDS,10.5,0.0,-0.6,0,0 router markers after the ECO route,,,"pass-slice-b4's placement with the SRAM clock drivers where their wires turn (commit 8bd435f; 8 threads): global route found five clock pins over their slew limit and routed again clock first (-58.0 ps before repair; -41.5 ps and -20.4 ps of hold at FF after one round); the ECO's slew step (first with a buffer beside a leaf input: hold -8.6 ps at FF; run again with the ECO of commit 3294d13 sizing the tree net's driver) left clkbuf_leaf_15 and _16 of the register tree at 341 and 347 ps against 320 ps; final report setup +10.5 ps at SS and hold -0.6 ps at FF; sign-off of slack, electrical, clocks and IR alone: IR passes (0.43% VDD, 0.37% VSS), slack and electrical fail"
+pass-slice-b6,28a28b5,pxt_slice (revision B),detailed route (stopped),-153.0,,-39.4,0,not finished,,,"register tree leaves of at most 8 sinks (42 leaves, a second H-tree level): global route -474.7 ps before repair, -153.0 ps with 46 slew violations after one round (signal nets at up to 765 ps of slew; M3 at 72.9%); stopped; setting taken out"
+pass-slice-b7,6ccc3f6,pxt_slice (revision B),ECO (stopped),-0.3,,2.1,0,0 router markers after the detailed route,,,upper clock tree nets over 120 um split at their widest gap (four nets); SRAM banks 2 and 3 clocked 52 ps ahead of their target; global route found three clock pins over their slew limit and routed again clock first: -34.4 ps and hold -30.2 ps at FF before repair; -0.3 ps and +2.1 ps after one round; no slew violation; its ECO was cut off when the machine stopped (run again as rc1-slice-b)
+rc1-slice-a,75fc7cb,pxt_slice,GDS,5.1,0.0,5.5,0,0 router markers after the ECO route; sign-off routing and DRC clean,26402,52.1,make signoff in a clean clone (8 threads): global route -73.9 ps as pass-slice-15; ECO 8 clock pins delayed; 81 scan-input and 43 hold endpoints buffered; 49 cells sized; the same figures and cell count as pass-slice-19; release sign-off SIGNOFF PASS with 29 checks (setup +5.1 ps; hold +5.5 ps; 62.2 mW; IR 0.448%)
+rc1-slice-b,75fc7cb,pxt_slice (revision B),GDS,5.4,0.0,1.1,0,0 router markers after the ECO route; sign-off routing and DRC clean,28466,,make signoff in a clean clone (8 threads); pass-slice-b7's flow through its ECO: 101 hold and skew buffers; no pin over its slew limit after the ECO route; release sign-off SIGNOFF PASS with 30 checks (frozen outline and pins against rc1-slice-a; setup +5.4 ps; hold +1.1 ps; 63.1 mW; IR 0.497% against 0.5%); floorplan comparison against rc1-slice-a FLOORPLAN MATCH
+rc1-top-a,e1662de,mazama_pxt,GDS,5.2,0.0,4.8,0,0 router markers after the ECO route,53286,29.1,make signoff in a clean clone of 75fc7cb on rc1-slice-a's views (8 threads): tree +4.6 ps and hold +8.4 ps at FF as pass-top-16; global route -158.8 ps before repair (pass-top-16: -153.7) and -29.1 ps after three rounds on scan_out[3] (flow constraints); ECO: -3.9 ps after the swaps with 14 endpoints left (useful skew limited by hold at FF); 520 hold and skew buffers; its slew step stopped on a NULL net and ran again with the ECO of commit e1662de; 138 hold buffers after the ECO route; final report func SS setup +5.2 ps and hold +12.6 ps; FF hold +4.8 ps; shift met; largest clock pin slew 118.3 ps at SS on a completion lookup clock gate; 7493 flow hold buffers; SLVT 11.2%
+rc1-top-b,2c8fe0f,mazama_pxt (revision B),ECO (running),-45.0,,9.6,0,8 router markers after the detailed route (left for the ECO),,,make signoff in a clean clone of 75fc7cb on rc1-slice-b's views (8 threads): tree +7.8 ps and hold +7.9 ps at FF; first global route stopped on 896 overflowing edges beside the completion table's SRAM (GRT-0116); with 5% of M4 and M6 kept back (commit 2c8fe0f) no overflow after 47 iterations; -189.4 ps and hold -70.1 ps at FF before repair; after three rounds -45.0 ps on s_axi_aclken into the AXI clock gate and hold +9.6 ps at FF with no slew violation; not finished when the session's runs ended
