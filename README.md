@@ -7,74 +7,88 @@ destination domain's proxy Requester ID, and restores the original Requester
 ID and Tag on the returning completions. It is built in ASAP7 for 1.06 GHz
 (0.943 ns at the slow corner) as four identical hardened slices
 (`pxt_slice`, ten 256x64 SRAM banks each) and a top (`mazama_pxt`) with two
-256x32 domain tables.
+256x32 domain tables. Revision A is the frozen RTL; revision B adds the
+completion timeout as a patch (eco/).
 
 ![routed top, four slices along the south edge and the strip above](runs/mazama_pxt_routed.png)
 
-![routed slice, SRAM banks in three rows](runs/pxt_slice_routed.png)
+The picture is the routed top of run pass-top-18 (runs/runs.csv), in the
+outline frozen with the RTL; runs/pxt_slice_routed.png shows the slice.
 
-The pictures are the routed top of run pass-top-18 and the routed slice of
-run pass-slice-19 under it (runs/runs.csv), in the outlines frozen with the
-RTL. **Revision A is signed off at both levels.** The slice's whole
-sign-off run on pass-slice-19's layout ends in SIGNOFF PASS with 28 checks
-passed (setup +5.1 ps and hold +5.5 ps at the worst corner), and the top's
-whole run on pass-top-18 in SIGNOFF PASS with 29 checks passed (setup
-+7.8 ps and hold +5.9 ps), its levels check reading that slice run; both
-were run from a checkout of commit 4ef4747 and are recorded in
-runs/signoff.csv, runs/signoff_pxt_slice.txt and runs/signoff_mazama_pxt.txt.
-**Revision B is not signed off**: its slice (run pass-slice-b4) passed 28
-sign-off checks and failed IR; with its SRAM clock drivers moved (run
-pass-slice-b5) IR passes, and two leaf inputs of its register tree are
-over their slew limit and one register misses hold by 0.64 ps at FF; run
-pass-slice-b6, with a deeper register tree, was not finished at this
-commit, and revision B's top has not been built on a signed-off slice.
-Each miss stands in signoff/pending with its figure (runs/closure_a3.rst).
+**Revision A is signed off at both levels**: the slice of run pass-slice-19
+(SIGNOFF PASS, 28 checks) and the top of run pass-top-18 (SIGNOFF PASS, 29
+checks, its levels check reading that slice run), both judged from a
+checkout of commit 4ef4747 (runs/signoff.csv). The release build rc1, `make
+signoff` in a clean clone of commit 75fc7cb, repeats the slice exactly
+(rc1-slice-a, SIGNOFF PASS with the release bars, 29 checks), and its top
+(rc1-top-a) passes sign-off with the release bars too (SIGNOFF PASS, 30
+checks, setup +5.2 ps, hold +4.8 ps at FF, levels against rc1-slice-a's
+release run; runs/signoff_mazama_pxt_rc1.txt).
+**Revision B's slice is signed off** (rc1-slice-b, SIGNOFF PASS with the
+release bars, 30 checks, its outline and pins frozen to revision A's and its
+floorplan matching revision A's); **revision B's top is not**: its
+first global route overflowed beside the completion table's SRAM, and
+with fewer reserved tracks there (commit 2c8fe0f) it routed; its ECO was
+still running when the session's runs ended (rc1-top-b).
+Release 1.0 is therefore not recorded. Each miss stands in signoff/pending
+or in the list below with its figure (runs/release_build_rc1.rst).
 
 ## Targets and results
 
-Slice figures come from run pass-slice-19 (flow of commit 05faf94; the
-tree stage and routes of commit eee47dd) and its whole sign-off run on the
-RTL and bench of commit 4ef4747. Top figures come from run pass-top-18 (RTL
-of commit 0a0dc88 on pass-slice-19's views, pass-top-16's detailed route
-through the ECO of commit c9301d9), its whole sign-off run and the own
-checks run on it from the same checkout (runs/signoff.csv,
-runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt,
-runs/closure_a2.rst, runs/closure_a3.rst). A clean clone of commit 84dc6a4 with the bench of commit c39925a applied ran `.ci/run`: 10 passed, 0 failed (1,934 s of steps, beside layout and sign-off runs); the commits after it change the flow (revision B's clock tree settings, where the tree stage stands SRAM clock drivers, the ECO's slew step on clock nets and its second hold pass), records, the README, pending and the documents.
+Revision A's figures come from the signed-off runs pass-slice-19 and
+pass-top-18 (RTL of commit 0a0dc88, the ECO of commit c9301d9, sign-off
+and own checks from a checkout of commit 4ef4747) and from the release
+build rc1 (commit 75fc7cb); revision B's from rc1 and from earlier runs
+where named. Sign-off's records are runs/signoff.csv,
+runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt and
+runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. A clean clone of commit ae6df04 ran `.ci/run`: 10 passed, 0 failed
+(1,399 s of steps, beside layout runs); the commits after it change the
+flow (the split of wide clock nets, the ECO's net lookup, revision B's
+top route settings, the release step of `make signoff`), records and
+documents.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, core, slice | 0.943 ns at SS, 0.63 V, 100 C | +5.1 ps worst setup slack at SS, every mode and corner met | sign-off slack, pass-slice-19 |
-| hold, slice | at SS, TT and FF, both modes | +5.5 ps worst | sign-off slack, pass-slice-19 |
-| clock, core, top | as above | +7.8 ps worst setup slack at SS, every mode and corner met | sign-off slack, pass-top-18 |
-| hold, top | at SS, TT and FF, both modes | +5.9 ps worst (FF) | sign-off slack, pass-top-18 |
-| flat timing across the levels | as above | setup at SS +5.2 ps inside the slices, +25.7 ps between top and slices, +7.8 ps top only; hold at FF +8.7, +27.2 and +5.9 ps; shift mode met at SS and FF | flat-timing, pass-top-18 |
-| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO) | clock-report-slice, pass-slice-19 |
-| clock skew, top registers | at most 80 ps at SS | 336.8 ps (344.4 to 681.2 ps, mean 616.4 ps; the core reset synchronizer's output register is set 250 ps early by design) | clock-report-top, pass-top-18 |
-| clock pin slew | 60 ps at TT | slice and top pass (pass-top-18; pass-top-16 had 21 pins at 74.7 ps) | sign-off clocks |
-| port skew | registers on port paths within 47.2 ps of their mean | slice and top pass | sign-off clocks |
-| hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | final reports |
-| mutants, revision A | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | sign-off runs |
-| mutants, revision B (top) | as above | 26 of 30 and 19 of 20 (before the bench's SRC_HOME step, which catches one more in revision A) | signoff --only mutants -D rev=b |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, revision A and revision B | sign-off runs |
-| throughput, requests | at least 95% of cycles | 100% (revision A and B) | bench run test=workload |
-| throughput, completions | at least 95% of cycles | 100% (revision A and B); 95.01% while a failed domain drains (revision B) | bench runs test=workload, test=timeout_drain |
-| request latency | at most 8 cycles | 3, and 4 after a stall | every bench run |
-| completion latency | at most 9 cycles | 7, and 8 after a stall | every bench run |
-| SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | final reports |
-| slice utilization | 50% (revision A) | 52.1% routed, 95.04 x 156.06 um | final report, pass-slice-19 |
-| top utilization | 40% to 60% of the strip | 36.1% of the strip (fails) | targets-top, pass-top-18 |
-| die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | sign-off goals |
-| top outline | about 2:1, long side north | 410.3 x 206.8 um | targets-top |
-| channels between slices | at most 12 um | 9.98 to 10.08 um | targets-top |
-| static IR drop, slice | 0.5% | 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2); sign-off passes; revision B 0.595% VDD in sign-off on pass-slice-b4 (fails), 0.43% VDD and 0.37% VSS on pass-slice-b5 (signoff --only) | ir-slice, pass-slice-19; sign-off, pass-slice-b4 and -b5 |
-| static IR drop, top | 2.5% | sign-off passes; own analysis 1.79% VDD, 1.31% VSS with the bump model | sign-off ir; ir-top, pass-top-18 |
-| static IR drop, both levels | 3% per rail | 2.24% VDD, 1.72% VSS (pass-slice-19 and pass-top-18) | ir-slice and ir-top added |
-| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, pass-top-18) in both modes | scan-enable-slice, scan-enable-top |
-| scan chains | shift through every chain | slice: 3,224 flops pass (pass-slice-19); top: 8 chains, 19,519 flops (slices included) pass (pass-top-18) | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | sign-off runs |
-| four-state simulation | no unknown control output after reset | pass | make xprop |
-| revision B floorplan | outlines, pins, macros and grid as revision A | slice: FLOORPLAN MATCH (pass-slice-b4 against pass-slice-19); top not built | floorplan comparison |
-| sign-off | SIGNOFF PASS at every level | revision A: slice PASS (28 checks, pass-slice-19's layout), top PASS (29 checks, pass-top-18); revision B: slice FAIL on IR alone (28 pass, pass-slice-b4), pass-slice-b5 fails slew and hold at FF (-0.64 ps) in a run of four checks; top not built on a signed-off slice | runs/signoff_pxt_slice.txt, runs/signoff_mazama_pxt.txt, runs/signoff_pxt_slice_b.txt |
+| target | limit | revision A | revision B | run |
+|---|---|---|---|---|
+| clock, slice | 0.943 ns at SS, 0.63 V, 100 C | +5.1 ps worst setup, every mode and corner | +5.4 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
+| hold, slice | at SS, TT and FF, both modes | +5.5 ps | +1.1 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
+| clock, top | as above | +7.8 ps worst setup, every mode and corner | not built to sign-off | sign-off slack, pass-top-18 |
+| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF) | not built to sign-off | sign-off slack, pass-top-18 |
+| flat timing across the levels | as above | setup at SS +5.2 ps inside the slices, +25.7 ps between top and slices, +7.8 ps top only; hold at FF +8.7, +27.2 and +5.9 ps; shift mode met at SS and FF | not run | flat-timing, pass-top-18 |
+| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | sign-off's skew figure 86.0 ps; own report not run | clock-report-slice, pass-slice-19; sign-off, rc1 |
+| clock skew, top registers | at most 80 ps at SS | 336.8 ps (344.4 to 681.2 ps, mean 616.4 ps; the core reset synchronizer's output register is set 250 ps early by design) | not built | clock-report-top, pass-top-18 |
+| clock pin slew | 60 ps at TT | slice 44.0 ps, top passes | slice 39.8 ps | sign-off clocks, rc1-slice-a, rc1-slice-b, pass-top-18 |
+| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps | sign-off clocks |
+| hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | slice 101 hold and skew buffers in the ECO | final reports, ECO logs |
+| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 26 of 30 and 19 of 20 (signoff --only mutants, before the bench's SRC_HOME step) | sign-off runs |
+| coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off runs |
+| throughput, requests | at least 95% of cycles | 100% | 100% | bench run test=workload |
+| throughput, completions | at least 95% of cycles | 100% | 100%; 95.01% while a failed domain drains | bench runs test=workload, test=timeout_drain |
+| request latency | at most 8 cycles | 3, and 4 after a stall | as A | every bench run |
+| completion latency | at most 9 cycles | 7, and 8 after a stall | as A | every bench run |
+| SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | slice 12.1% (pass-slice-b4) | final reports |
+| slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 28,466 cells, 4,266.9 um2 (+6.6% over A) in the same outline | final report, pass-slice-19; sign-off, rc1-slice-b |
+| top utilization | 40% to 60% of the strip | 36.1% of the strip (fails) | not built | targets-top, pass-top-18 |
+| die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | same outlines, held by sign-off's frozen check | sign-off goals and frozen |
+| top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
+| channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
+| static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497% | sign-off ir, rc1; ir-slice, pass-slice-19 |
+| static IR drop, top | 2.5% | sign-off passes; own analysis 1.79% VDD, 1.31% VSS with the bump model | not built | sign-off ir; ir-top, pass-top-18 |
+| static IR drop, both levels | 3% per rail | 2.24% VDD, 1.72% VSS (pass-slice-19 and pass-top-18) | not built | ir-slice and ir-top added |
+| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, pass-top-18) in both modes | not run | scan-enable-slice, scan-enable-top |
+| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included) | not run | scan-sim-slice, scan-sim-top |
+| routing, DRC, LVS | clean | clean at both levels | slice clean | sign-off runs |
+| four-state simulation | no unknown control output after reset | pass | pass | make xprop |
+| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top not built | floorplan comparison, sign-off frozen |
+| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off | runs/signoff_*.txt |
+
+`make -j2 signoff NUM_CORES=8 SIGNOFF_CORES=8` builds both revisions side
+by side at 8 threads each. In run rc1 on this machine's 15 cores each
+slice took 83 minutes from synthesis to its final database and revision
+A's top 2 hours 45 minutes more to its final database (its stopped ECO
+left out, the ECO that ran again 50 minutes); the slices' sign-off runs
+with the release bars took 29 and 39 minutes at 4 threads and the top's
+45 minutes at 8. The whole of it
+has not yet run to its end in one go (runs/release_build_rc1.rst).
 
 ## Status
 
@@ -82,7 +96,7 @@ Closed:
 - specification, interface and design review table (doc/), with revision
   B's section settled by a review (rows 22 to 41) and two faults that the
   revision B lifecycle model found (rows 42 and 43); rows 44 to 48 from the
-  layout runs
+  layout runs; the planned and measured size of each level
 - RTL of every unit at full size, BANKS set to 10 from the trial netlist,
   and RTL freeze at commit 5130d22 (changed since only by review rows 45,
   47 and 48, each with bench, coverage, mutants and a proof of equal
@@ -98,9 +112,13 @@ Closed:
   layout, the top SIGNOFF PASS on pass-top-18 (levels against that slice
   run), both run on the RTL and bench of commit 4ef4747; the own checks on
   pass-top-18 (flat timing, scan shift, scan enable, IR at both levels)
-  pass, apart from the clock skew and strip utilization targets below
-- the top's setup: the quota's headroom registers and the register read
-  were taken off the critical paths in the RTL (review rows 47 and 48)
+  pass, apart from the clock skew and strip utilization targets below; the
+  slice rebuilt from a clean clone (rc1-slice-a) is the same layout and
+  passes sign-off with the release bars, and so does the top rebuilt on it
+  (rc1-top-a, 30 checks)
+- revision B's slice: rc1-slice-b passes sign-off with the release bars
+  (30 checks, IR 0.497% against 0.5%), and its floorplan matches revision
+  A's
 - the ECO: Vt swaps, sizing, useful skew, hold in every mode and corner, a
   second hold pass on its own route, slew repair with driver sizing and a
   clock pin bound per level, and a restart that leaves alone a pin that the
@@ -119,29 +137,33 @@ Closed:
   report, floorplan comparison
 - revision B (completion timeout) as a patch in eco/ (`make rev-b-rtl`,
   `signoff ... -D rev=b`): bench with five timeout runs (test=timeout_drain
-  kept out of the sign-off set), coverage and mutants pass at the top; `make
-  model REV=b` passes; its slice's layout (pass-slice-b4) passes every
-  sign-off check but IR, and its floorplan matches revision A's; with its
-  SRAM clock drivers standing where their wires turn (pass-slice-b5) its
-  IR passes (0.43% on VDD)
-- `make signoff`, which builds both levels and runs the sign-off command and
-  the own checks
+  kept out of the sign-off set), coverage and mutants pass at both levels;
+  `make model REV=b` passes
+- `make signoff`, which builds both revisions at both levels, the hand-off
+  views (with the shift-mode SDC), the sign-off runs, the own checks and
+  then the release runs of each level
 
-Open (signoff/pending):
+Open (signoff/pending and below):
+- revision B's top (rc1-top-b): global route met no overflow only with 5%
+  of M4 and M6 kept back, its worst path after global route was
+  `s_axi_aclken` into the AXI clock gate at -45.0 ps, and 42 `req_out_hdr`
+  ports were under the ECO's hold margin without a buffer (the ECO does not
+  buffer ports); its ECO, sign-off and own checks, the top's floorplan
+  comparison and its hand-off views are open
+- the release build from a clean clone: `make signoff` has not yet run to
+  its end in one go (rc1's release runs were started by hand, and its own
+  checks were not run on the rebuilt tops); in rc1-top-a the largest clock
+  pin slew is 118.3 ps at SS on a clock gate, since the ECO's second hold
+  pass reroutes nets after its slew step and no step checks them again
+  (sign-off's clocks check, at TT, passes)
+- release 1.0, which waits for both revisions' tops
 - the own clock report's skew targets: slice 119.4 ps against 50 ps (with
   the ECO's delayed clock pins), top 336.8 ps against 80 ps (pass-top-18,
   one register set 250 ps early by design)
 - the top's strip utilization (36.1% against 40% to 60%), the strip's
   height being set by the domain tables
 - the top's hold buffers (8,265 from the flow in pass-top-18)
-- revision B: pass-slice-b5 passes IR but leaves two leaf inputs of its
-  register tree at 341 and 347 ps against 320 ps, on a level-1 net that
-  spans both channels and that the ECO rerouted partly on M3, and one
-  pending-entry register at -0.64 ps of hold at FF; run pass-slice-b6
-  (leaves of at most 8 sinks, a second tree level) was not finished at
-  this commit. Revision B's top was not built on a signed-off slice, so its
-  sign-off at both levels, the top's floorplan comparison, the hand-off
-  views of revision B and release 1.0 are open
+- revision B's slice passes IR by 0.003 points (0.497% against 0.5%)
 - our own shift-mode timing (flat and per level) leaves the registers behind
   clock gates untimed, since a gate whose SE is held at 1 passes no rising
   edge in OpenSTA; sign-off times them
