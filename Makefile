@@ -121,7 +121,7 @@ $(SLICE)/$(1).odb: $(2) $(call sums,$(3) $(4) $(SLICE_INPUTS))
 	@mkdir -p $(SLICE)/logs
 	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(SLICE_SETTINGS) ECO_REPAIR=$(ECO_REPAIR) REV=$(REV) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(SLICE)/logs/times.txt \
-	  $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(SLICE)/logs/$(1).log
+	  $(5) $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(SLICE)/logs/$(1).log
 endef
 
 $(eval $(call slice_stage,2_1_floorplan,$(SLICE_RESULTS)/1_synth.odb,flow/pxt_slice/floorplan.tcl))
@@ -136,7 +136,7 @@ $(eval $(call slice_stage,3_4_detail_place,$(SLICE)/3_3_repair_design.odb,flow/c
 $(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl flow/common/clock_gates.tcl $(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_1_global_route,$(SLICE)/4_1_cts.odb,flow/common/global_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_2_detail_route,$(SLICE)/5_1_global_route.odb,flow/common/detail_route.tcl,$(SLICE_ROUTE_INPUTS)))
-$(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl $(SLICE_ROUTE_INPUTS)))
+$(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh $(SLICE_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
 $(eval $(call slice_stage,5_4_fill,$(SLICE)/5_3_eco.odb,flow/common/fill.tcl,$(SLICE_ROUTE_INPUTS)))
 
 # pxt_slice: reports and floorplan rules
@@ -294,7 +294,7 @@ $(TOP)/$(1).odb: $(2) $(call sums,$(3) $(4) $(TOP_INPUTS))
 	@mkdir -p $(TOP)/logs
 	INPUT_DB=$$< OUTPUT_DB=$$@ SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) ECO_REPAIR=$(ECO_REPAIR) REV=$(REV) \
 	  /usr/bin/time -f '$(1) %e s' -a -o $(TOP)/logs/times.txt \
-	  $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(TOP)/logs/$(1).log
+	  $(5) $(OPENROAD) -no_init -no_splash -exit $(3) 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb,flow/mazama_pxt/floorplan.tcl))
@@ -310,7 +310,7 @@ $(eval $(call top_stage,3_4_detail_place,$(TOP)/3_3_repair_design.odb,flow/commo
 $(eval $(call top_stage,4_1_cts,$(TOP)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl flow/common/clock_gates.tcl $(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/common/global_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/common/detail_route.tcl,$(TOP_ROUTE_INPUTS)))
-$(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl $(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh $(TOP_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
 $(eval $(call top_stage,5_4_fill,$(TOP)/5_3_eco.odb,flow/common/fill.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,final,$(TOP)/5_4_fill.odb,flow/common/final.tcl,$(TOP_ROUTE_INPUTS)))
 
@@ -622,41 +622,61 @@ floorplan-compare-rev-b: $(foreach level,pxt_slice mazama_pxt,$(REV_B_LAYOUT)/$(
 # Sign-off
 # make signoff-a and signoff-b each build one revision's two levels to GDS
 # and their hand-off views, run the sign-off command on the slice and then
-# the top, and then the project's own checks. Every part runs even when one
-# before it fails, and the target fails at the end if any did. make signoff
-# runs both revisions, side by side under -j 2, since their trees are apart.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Then, with RELEASE=1 (the
-# default), each level is run again with --release, the release bars, into
-# the same folder, so that the top's levels check reads the slice's release
-# run; RELEASE=0 leaves the release runs out.
+# the top, and the project's own checks. The slice's run needs only the
+# slice's views, so under make -j it runs beside the top's layout. Every
+# part runs even when one before it fails, and the target fails at the end
+# if any did. make signoff runs both revisions side by side: make -j 4
+# signoff gives each revision a slot for its layout and one for a sign-off
+# run or an own check.
+# With RELEASE=1 (the default) each level runs once, with the release bars
+# (--release), which compare the figures with runs/signoff.csv and leave
+# nothing open; the top's levels check reads the slice's release run in
+# the same folder. With RELEASE=0 each level runs with SIGNOFF_FLAGS, so
+# that SIGNOFF_FLAGS=--record renews runs/signoff.csv (a release run can't
+# record).
 SIGNOFF_CORES ?= 8
+SLICE_SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE ?= 1
+SIGNOFF_RUN_FLAGS := $(if $(filter 1,$(RELEASE)),--release,$(SIGNOFF_FLAGS))
 OWN_CHECKS := scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults flat-timing ir-slice ir-top \
   targets-slice targets-top scan-enable-slice scan-enable-top scan-enable-faults floorplan-compare-faults \
   clock-report-slice clock-report-top clock-report-flat
 OWN_CHECKS_b := floorplan-compare-rev-b
+SLICE_HANDOFF := $(TOP_SLICE_VIEWS) $(foreach kind,gds v spef sdc,$(SLICE_VIEWS)/pxt_slice.$(kind)) \
+  $(SLICE_VIEWS)/pxt_slice_shift.sdc
 
-.PHONY: signoff signoff-a signoff-b signoff-rev own-checks
+# Each run writes its exit status beside its folder and never stops make;
+# signoff-rev reads both at the end.
+.PHONY: signoff signoff-a signoff-b signoff-rev signoff-slice-run signoff-top-run own-checks
 signoff:
 	$(MAKE) -k signoff-a signoff-b
 
 signoff-a signoff-b:
-	$(MAKE) REV=$(subst signoff-,,$@) signoff-rev
+	$(MAKE) -k REV=$(subst signoff-,,$@) signoff-rev
 
-signoff-rev: handoff
+signoff-slice-run: $(SLICE_HANDOFF)
+	@mkdir -p $(LAYOUT)/signoff
+	@rm -f $(LAYOUT)/signoff/pxt_slice.status
 	status=0; \
-	signoff run signoff/pxt_slice.toml $(SIGNOFF_VARS) --out $(LAYOUT)/signoff/pxt_slice \
-	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/mazama_pxt.toml $(SIGNOFF_VARS) --out $(LAYOUT)/signoff/mazama_pxt \
-	  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	if [ "$(RELEASE)" = 1 ]; then \
-	  for level in pxt_slice mazama_pxt; do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_VARS) --release --out $(LAYOUT)/signoff/$$level \
-	      -j $(SIGNOFF_CORES) || status=1; \
-	  done; \
-	fi; \
+	signoff run signoff/pxt_slice.toml $(SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS) --out $(LAYOUT)/signoff/pxt_slice \
+	  -j $(SLICE_SIGNOFF_CORES) || status=$$?; \
+	echo $$status > $(LAYOUT)/signoff/pxt_slice.status
+
+signoff-top-run: $(HANDOFF) signoff-slice-run
+	@rm -f $(LAYOUT)/signoff/mazama_pxt.status
+	status=0; \
+	signoff run signoff/mazama_pxt.toml $(SIGNOFF_VARS) $(SIGNOFF_RUN_FLAGS) --out $(LAYOUT)/signoff/mazama_pxt \
+	  -j $(SIGNOFF_CORES) || status=$$?; \
+	echo $$status > $(LAYOUT)/signoff/mazama_pxt.status
+
+signoff-rev: signoff-top-run own-checks
+	status=0; \
+	for level in pxt_slice mazama_pxt; do \
+	  code=$$(cat $(LAYOUT)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "signoff-rev: revision $(REV), $$level: sign-off exit status $$code"; \
+	  test "$$code" = 0 || status=1; \
+	done; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_$(REV))

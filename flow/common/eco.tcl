@@ -260,24 +260,51 @@ proc route_new_cells {old_insts new_buffers reroute_name} {
   }
 }
 
-# After a DRT-1231 the stage starts again with the pin on the list of pins
-# left alone (see pins left alone below), at most four times.
+# After a DRT-1231 the stage starts again, in a new session, with the pin on the list of pins
+# left alone (see pins left alone below), and with the signal nets of its
+# cell on the list of nets routed again, at most four times. In run
+# rc1-top-b an XNOR2 input that got no buffer lost its access point again
+# in the second attempt (the buffers of other endpoints stand near it),
+# and the stage stopped; destroying the wires of such a cell's nets lets
+# the router find its pin again.
 proc restart_without_pin {output message} {
-  global skip_file eco_attempt eco_skip_pins
-  if {$eco_attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+  global skip_file reroute_file eco_attempt eco_skip_pins eco_reroute_file_nets
+  if {$eco_attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> raw_name]} {
     error $message
   }
-  set pin_name [string map {\\ {}} $pin_name]
-  if {$pin_name in $eco_skip_pins} {
-    error "eco: $pin_name has no access point although it got no ECO buffer"
+  set pin_name [string map {\\ {}} $raw_name]
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $raw_name 0 [expr {[string last / $raw_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell for the pin $raw_name that the router names"
   }
-  set file [open $skip_file a]
-  puts $file $pin_name
+  set cell_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+        && [$net getName] ni $eco_reroute_file_nets} {
+      lappend cell_nets [$net getName]
+    }
+  }
+  if {$pin_name in $eco_skip_pins && [llength $cell_nets] == 0} {
+    error "eco: $pin_name has no access point although it got no ECO buffer and its nets were routed again"
+  }
+  if {$pin_name ni $eco_skip_pins} {
+    set file [open $skip_file a]
+    puts $file $pin_name
+    close $file
+  }
+  set file [open $reroute_file a]
+  foreach name $cell_nets {
+    puts $file $name
+  }
   close $file
-  puts "eco: $pin_name has no access point, the stage starts again without buffers on it"
-  exec env ECO_ATTEMPT=[expr {$eco_attempt + 1}] openroad -no_init -no_splash -exit \
-    flow/common/eco.tcl >@ stdout 2>@ stderr
-  exit
+  puts "eco: $pin_name has no access point, the stage starts again without buffers on it\
+    and with the wires of [llength $cell_nets] nets of its cell destroyed: [join $cell_nets {, }]"
+  # Status 3 asks flow/common/eco_attempts.sh for a new session. Starting
+  # it from here kept this session, with its 11 GB and the router's threads
+  # still busy on about two cores, alive beside the new one (run rc1-top-b).
+  exit 3
 }
 
 # A build may leave the ECO out, and the routed database then passes as it is.
@@ -295,15 +322,25 @@ if {$::env(ECO_REPAIR) == 0} {
 # database, with that pin in this list, so that it gets no ECO buffer. The
 # list lives as long as one run of the stage.
 set skip_file [file rootname $::env(OUTPUT_DB)]_skipped_pins.txt
+set reroute_file [file rootname $::env(OUTPUT_DB)]_reroute_nets.txt
 set eco_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
 set eco_skip_pins {}
+set eco_reroute_file_nets {}
 if {$eco_attempt == 0} {
-  file delete $skip_file
-} elseif {[file exists $skip_file]} {
-  set file [open $skip_file]
-  set eco_skip_pins [split [string trim [read $file]] "\n"]
-  close $file
-  puts "eco: attempt $eco_attempt, pins left alone: [join $eco_skip_pins {, }]"
+  file delete $skip_file $reroute_file
+} else {
+  if {[file exists $skip_file]} {
+    set file [open $skip_file]
+    set eco_skip_pins [split [string trim [read $file]] "\n"]
+    close $file
+    puts "eco: attempt $eco_attempt, pins left alone: [join $eco_skip_pins {, }]"
+  }
+  if {[file exists $reroute_file]} {
+    set file [open $reroute_file]
+    set eco_reroute_file_nets [split [string trim [read $file]] "\n"]
+    close $file
+    puts "eco: attempt $eco_attempt, nets routed again for pins without access: [join $eco_reroute_file_nets {, }]"
+  }
 }
 proc skipped_pin {pin_name} {
   global eco_skip_pins
@@ -318,6 +355,11 @@ set input_markers [count_markers [file rootname $::env(INPUT_DB)]_drc.rpt]
 if {$input_markers > 0} {
   set reroute_nets [marker_nets [file rootname $::env(INPUT_DB)]_drc.rpt]
   puts "eco: $input_markers router markers on [llength $reroute_nets] nets: $reroute_nets"
+}
+foreach name $eco_reroute_file_nets {
+  if {$name ni $reroute_nets} {
+    lappend reroute_nets $name
+  }
 }
 
 # hold

@@ -73,8 +73,17 @@ close $lib_file
 # The slice's own wire where it meets a pin comes out as an obstruction
 # inside the pin: on free_id[9] the top's router then kept an end-of-line
 # marker against it in every slice (run pass-top-5). Obstructions wholly
-# inside a pin shape of their layer add nothing and are dropped.
+# inside a pin shape of their layer add nothing and are dropped. In
+# revision B's slice (run rc1-slice-b) the wire's end reaches 7 nm below
+# the pin's lower edge on free_id[9] and four other M5 pins, and the top's
+# ECO kept the same marker in every slice (run rc1-top-b). An obstruction
+# that overlaps a pin shape of its layer is that pin's own metal, as any
+# other net there would be a short, and one that also lies within
+# pin_reach_um of the pin on every side is dropped as well: the top's
+# wires keep their spacing to the pin, which covers that sliver.
+set pin_reach_um 0.03
 proc inside_pin {pin_rects layer box} {
+  global pin_reach_um
   if {![dict exists $pin_rects $layer]} {
     return 0
   }
@@ -82,6 +91,11 @@ proc inside_pin {pin_rects layer box} {
   foreach rect [dict get $pin_rects $layer] {
     lassign $rect px1 py1 px2 py2
     if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+      return 1
+    }
+    set overlaps [expr {min($x2, $px2) > max($x1, $px1) && min($y2, $py2) > max($y1, $py1)}]
+    if {$overlaps && $x1 >= $px1 - $pin_reach_um && $y1 >= $py1 - $pin_reach_um
+        && $x2 <= $px2 + $pin_reach_um && $y2 <= $py2 + $pin_reach_um} {
       return 1
     }
   }
@@ -220,7 +234,7 @@ if {$corner eq "slow"} {
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $view_dir/$design.lef
-  puts "views: [drop_obstructions_inside_pins $view_dir/$design.lef] obstructions inside pins dropped"
+  puts "views: [drop_obstructions_inside_pins $view_dir/$design.lef] obstructions inside or at the ends of pins dropped"
   if {[info exists abstract_merged_layers]} {
     set west_band 0.0
     if {[info exists abstract_west_band]} {
