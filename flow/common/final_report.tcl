@@ -19,7 +19,14 @@ read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The SDC picks each port budget's reference register by its clock arrival,
+# so the parasitics come first. Read before them, the reference in revision
+# B's top (run rc1-top-b, after the ECO route) was a register clocked at
+# 464.9 ps at FF instead of one at 396.4 ps, and req_out_hdr[49] read -40.3
+# ps of hold instead of +27.9 ps. The SPEF is read again after the SDC's
+# port loads.
 set ::clock_tree_built 1
+read_spef $::env(SPEF)
 read_sdc [dict get $mode_sdc $mode]
 read_spef $::env(SPEF)
 
