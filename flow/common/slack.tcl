@@ -11,12 +11,44 @@ proc report_worst {title} {
 # Setup repair, where the level asks for it. A level may bound it by the
 # number of endpoints that miss: above that, repair only sizes cells for as
 # many passes as the level gives, or is left out, and the log says so.
-proc repair_setup_bounded {} {
-  global repair_setup repair_setup_args setup_margin
+# With hold_tree, the clock tree's cells are held while it runs. In
+# revision B's top (run rc1-top-b) the global route's repair moved the
+# trunk and region 0's buffers to SLVT, the request queue's registers came
+# out 44 ps earlier than the tree had left them, and sign-off's port skew
+# bound failed at SS, TT and FF.
+proc repair_setup_bounded {{hold_tree 0}} {
+  global repair_setup
   if {!$repair_setup} {
     puts "repair: setup repair left out at this level"
     return
   }
+  if {!$hold_tree} {
+    repair_setup_unheld
+    return
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+        break
+      }
+    }
+  }
+  puts "repair: [llength $held] clock tree cells held during setup repair"
+  repair_setup_unheld
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+proc repair_setup_unheld {} {
+  global repair_setup_args setup_margin
   if {[info exists ::repair_setup_endpoint_limit]} {
     set failing [sta::endpoint_violation_count max]
     if {$failing > $::repair_setup_endpoint_limit} {
