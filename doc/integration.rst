@@ -217,8 +217,11 @@ ready for the following.
 The timing and power figures above are revision A's. Revision B's slice
 (run rc1-slice-b) draws 63.1 mW at the workload's activity against
 revision A's 62.2 mW, with a static drop of 0.497% in sign-off. Revision
-B's top has not been signed off, and its figures will be given here when
-it is.
+B's top has not been signed off. Its first build (run rc1-top-b) has
+setup +5.2 ps and hold +4.8 ps at FF and passes sign-off's timing, power
+and IR checks, but misses the port skew bound (82.4 ps against 47.2 ps at
+SS), so the port budgets below hold for revision A only until revision B's
+top is signed off.
 
 Registers by revision
 ---------------------
@@ -374,8 +377,11 @@ timing of a routed level sets it. The top's functional SDC takes
 is set, and defines ``clk_axi`` on the output of the clock gate that
 ``s_axi_aclken`` enables.
 
-Revision B's slice views come from a signed-off layout (run rc1-slice-b),
-and its top's from one that is not signed off yet (see `Open items`_).
+Revision B's slice views come from a signed-off layout (run rc1-slice-b).
+Its abstract, written after commit 4f6de28, drops five M5 wire ends that
+stood 7 to 19 nm below their pins and stopped the top's router. Revision
+B's top views come from a layout that is not signed off yet (see `Open
+items`_).
 
 The slice as a block
 --------------------
@@ -450,7 +456,7 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
   336.8 ps over the top's registers at SS (344.4 to 681.2 ps, mean
   616.4 ps) against 80 ps, the core reset synchronizer's output register
   being set 250 ps ahead of the mean by design, and its own spread not
-  separated (run pass-top-18).
+  separated (run pass-top-18; 335.6 ps in run rc1-top-a).
 * The top's strip is at 36.1% utilization against 40% to 60% (run
   pass-top-18). Its height is set by the domain-table SRAMs (42 um) and 16
   rows above them, so the outline stays as it is.
@@ -477,5 +483,8 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
 * Revision B's slice of run rc1-slice-b passes sign-off with the release
   bars (setup +5.4 ps, hold +1.1 ps at FF, IR 0.497% against 0.5%), and
   its floorplan matches revision A's. Revision B's top has not been
-  signed off, so the top's sign-off, its floorplan comparison against
-  revision A and its hand-off views are open (README).
+  signed off: its first build (run rc1-top-b) failed sign-off's routing
+  check on 8 markers against the slice abstract and its port skew bound
+  (82.4 ps at SS), and the build on the corrected flow had not reached
+  sign-off. The top's sign-off, its floorplan comparison against revision
+  A and its hand-off views are open (README).

@@ -95,7 +95,104 @@ After the change, rc1-top-b's global route read -189.4 ps of setup and
 rounds with no slew violation. Its worst path is ``s_axi_aclken`` into the
 AXI clock gate (``u_clkrst.u_axi_gate.u_icg``) on the port's budget,
 which revision A's top meets. Its detailed route left 8 markers for the
-ECO, which was running when this record was written.
+ECO.
+
+Revision B's top: ECO
+---------------------
+
+The ECO's Vt swaps took setup from -22.8 ps to +5.3 ps at SS, and 234 hold
+endpoints got buffers. Its route then stopped::
+
+    [ERROR DRT-1231] Pin _76930_/A does not have access point
+    eco: _76930_/A has no access point, the stage starts again without buffers on it
+
+``_76930_`` is an XNOR2 beside a quota register, and it got no buffer of
+its own, so the second session, with that pin left alone, stopped on the
+same pin and the stage failed. The restart now also destroys the wires of
+the named cell's signal nets (``_41393_``, ``_41397_``, ``_41398_``), and
+it leaves the stopped session before the next one starts (commit 4f6de28):
+the old restart ran the new session from inside the stopped one, which
+kept its 11 GB and about two cores of router threads busy for the whole
+second session. With the fix the second session routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - hold and skew buffers
+     - 240, 8,273 nets routed again, 8 markers left
+   * - slew repair
+     - 29 pins over the limit, 5 cells, none left
+   * - hold after the ECO route
+     - 559 endpoints under the margin, 324 buffered with 687 buffers
+   * - last swaps
+     - 11 cells to SLVT, setup +5.2 ps
+   * - whole stage
+     - 6,620 s, both sessions
+
+The 8 markers are ``Lef58EolKeepOut`` on M5 at ``free_id[9]`` of each
+slice, where ``u_id_pool.g_fifo[n].u_fifo.data_d[93]`` enters::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:u_id_pool.g_fifo\[0\].u_fifo.data_d\[93\] inst:u_slice0
+        bbox = (67.6800, 155.6530) - (67.6800, 155.6600) on Layer M5
+
+Revision B's slice wire reaches 7 nm below the pin's lower edge, and the
+abstract kept that end as an obstruction (67.68 155.653 67.704 155.728),
+which overlaps the pin without lying inside it. Revision A's wire ends
+inside the pin. Five M5 pins of revision B's slice have such an end (the views step of rc1-top-b2 drops 16 obstructions where rc1-top-b's dropped 10). The
+abstract now drops an obstruction that overlaps a pin and lies within 30
+nm of it on every side (commit 4f6de28). Revision A's abstract comes out
+byte for byte the same, and revision B's loses these five rectangles.
+Sign-off's routing check allows no marker, and the obstructions are part
+of the top's database from its floorplan on, so revision B's top was
+built again from synthesis on the new abstract (rc1-top-b2, below).
+
+The final report of rc1-top-b, in sign-off's modes, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +5.2 ps
+     - +9.9 ps
+   * - func, FF
+     - +198.9 ps
+     - +4.8 ps
+   * - shift, SS
+     - +97.5 ps
+     - +31.2 ps
+   * - shift, FF
+     - +389.1 ps
+     - +11.6 ps
+
+It has 58,123 cells, 10,387 hold buffers and 10.9% SLVT, and its largest
+clock pin slew is 112.5 ps at SS on a clock gate, after the same second
+hold pass that left rc1-top-a's at 118.3 ps.
+
+Port budgets and the order of SDC and parasitics
+------------------------------------------------
+
+The first final report of rc1-top-b read -40.6 ps of hold at FF on
+``req_out_hdr``, and the ECO's hold plan after its route listed 232 ports under its
+margin. Both read the SDC before the parasitics. The SDC chooses each
+port budget's reference register (``at_mean_arrival``) by clock arrival
+when it is read, so that choice was made on unannotated wires::
+
+    reference read before the SPEF  u_id_pool.g_write[2].u_write.q[24]   464.9 ps at FF   slack -40.3 ps
+    reference read after the SPEF   u_regs.g_counter[1].count_value[29]  396.4 ps at FF   slack +27.9 ps
+
+Sign-off reads the parasitics first. The final report now reads the
+SPEF, then the SDC, then the SPEF again after the SDC's port loads
+(commit 750f015), and the figures above come from it. The ECO's hold
+plans and its own timing still read the SDC first. Their register-to-
+register figures do not depend on it, and the ECO never buffers a port,
+but its view of port paths is off by as much as this (see Not run or not
+checked).
 
 Revision A's top
 ----------------
@@ -154,16 +251,130 @@ runs/signoff_mazama_pxt_rc1.txt). Revision A is therefore signed off at
 both levels from a clean build of committed files, apart from the ECO's
 net lookup of commit e1662de.
 
+Revision B's top: sign-off of its layout
+----------------------------------------
+
+Sign-off ran on rc1-top-b with ``--only`` on the layout and timing checks
+(4 threads, 34 minutes), against rc1-slice-b's release run. Placement,
+frozen (outline, pins and pin order against rc1-top-a), grid, parasitics,
+electrical, slack (36 items, every mode and corner), corners, power,
+macros, IR and levels passed. Two checks failed::
+
+    FAIL  routing      5 of 6 items passed
+          fail rules/Lef58EolKeepOut/M5: 8 ... inst:u_slice0 and u_id_pool.g_fifo[0].u_fifo.data_d[93] at 67.680 155.656 um ...
+    FAIL  clocks       10 of 13 items passed
+          fail port_skew/func/SS/clk: 0.082365 ns (at most 0.04715), u_req_path.req_in_ready$_SDFF_PN0_/CLK at 0.7083, mean 0.6259; 262 of 1648 port registers over
+
+The routing markers are the abstract's wire ends above. The port skew
+miss was traced by reading each port register's clock arrival at SS on
+the final layout and comparing it with rc1-top-a and with the tree
+stage's own log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - rc1-top-a
+     - rc1-top-b at the tree
+     - rc1-top-b routed
+   * - request queue data (512)
+     - 651.3 ps
+     - 622.8 to 624.0 ps
+     - 578.9 ps
+   * - quota (32)
+     - 657.6 ps
+     -
+     - 692.1 ps
+   * - request path control (3)
+     - 672.3 ps
+     -
+     - 705.9 ps
+
+The request queue's registers hang on clock region 0, and between the
+tree and global route eight clock cells there moved from LVT to SLVT:
+the trunk buffers ``clock_trunk``, ``clock_trunk_0`` and
+``clock_trunk_0_0``, ``clock_region_0``, the region's first tree buffer
+and two of its delay buffers. The tree stage's database has all of them
+in LVT, and global route's database has them in SLVT, so its setup repair
+made the swap. Revision A's top and both slices change no clock cell
+between the tree and the detailed route. The global route's setup repair
+now holds every cell that drives a clock net (commit 435093d). The tree
+stage's repair is left as it was, so the tree databases of every level
+stay valid.
+
+Revision B's top, second build (rc1-top-b2)
+-------------------------------------------
+
+rc1-top-b2 is revision B's top built again in a tree of its own from
+rc1-slice-b's final database, with the slice views written by the views
+step of commit 4f6de28 (16 obstructions dropped inside or at the ends of pins, against 10)
+and the flow of commit 435093d. Its synthesis, floorplan, placement and
+tree ran from scratch (tree stage 1,468 s). Its first global route was
+stopped when the port skew cause was found, and the stage started again
+with the clock tree held. The checksums of ``slack.tcl`` and
+``global_route.tcl`` in that tree were set to the new files without
+rerunning the earlier stages: the tree stage's repair runs the same
+commands as before, and the slice's global route, whose repair never
+moved a clock cell, was not run again. The record of this build
+continues below as its stages end.
+
+Own checks on rc1-top-a
+-----------------------
+
+``make own-checks`` ran on rc1-slice-a and rc1-top-a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - slice 3,224 flops; top 8 chains, 19,519 flops (3,343 s); both
+       fault runs fail as they should
+   * - four-state simulation
+     - pass, and its fault run fails
+   * - flat timing, func, SS
+     - setup +5.2 ps inside the slices, +2.9 ps between top and slices,
+       +5.2 ps top only; hold +20.8, +54.2 and +12.6 ps
+   * - flat timing, func, FF
+     - hold +8.7 ps inside the slices, +26.0 ps between, +4.8 ps top only
+   * - scan enable
+     - slice 3,415 pins, top 20,531 pins constant in each mode; the fault
+       run fails
+   * - IR, top (bump model)
+     - VDD 2.002%, VSS 1.306% against 2.5%
+   * - IR, slice (workload activity)
+     - VDD 0.445%, VSS 0.410% against 0.5%
+   * - IR, both levels
+     - VDD 2.45%, VSS 1.72% against 3%
+   * - clock report, slice
+     - register skew 119.4 ps at SS against 50 ps (fail, pending)
+   * - clock report, top
+     - register skew 335.6 ps at SS against 80 ps (fail, pending)
+   * - targets, top
+     - strip 35.9% against 40% to 60% (fail, pending); channels 9.98 to
+       10.08 um
+
 Not run or not checked
 ----------------------
 
-The own checks (flat timing, scan shift, scan enable, IR, clock report,
-targets) were not run on rc1-top-a or rc1-top-b; those of pass-top-18
-stand for revision A. The slice release runs were started by hand while
-the tops were built, and the top's release run by hand after its ECO ran
-again, so ``make signoff`` has not yet run to its end in one go; its
-plain runs with ``--record`` were not made.
+The slice release runs were started by hand while the tops were built,
+and the top's release run by hand after its ECO ran again, so ``make
+signoff`` has not yet run to its end in one go. Its own checks ran on
+rc1-top-a afterwards (above); none ran on revision B's top.
 
-Revision B's top placement was not changed, so the cause (a new unit
-placed against the SRAM's wall) stays, and its route rests on fewer
-reserved tracks in that spot.
+The ECO's hold plans and its own timing read the SDC before the
+parasitics, so the reference register of each port budget is chosen on
+unannotated clock arrivals there. Its figures for ports (232 ports under
+the margin in rc1-top-b) are wrong by up to 68 ps, and its setup swaps on
+port paths are steered by them. It never buffers a port. Changing the
+order would change rc1-top-a's ECO, and was not done.
+
+The ECO's second hold pass reroutes nets after the slew step, and no step
+checks clock pins again: rc1-top-a's largest clock pin slew is 118.3 ps at
+SS and rc1-top-b's 112.5 ps, both on clock gates. Sign-off's clocks check,
+at TT, passes on rc1-top-a.
+
+Revision B's top placement was not changed, so the cause of its first
+global route overflow (a new unit placed against the SRAM's wall) stays,
+and its route rests on fewer reserved tracks in that spot.

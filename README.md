@@ -23,13 +23,19 @@ signoff` in a clean clone of commit 75fc7cb, repeats the slice exactly
 (rc1-slice-a, SIGNOFF PASS with the release bars, 29 checks), and its top
 (rc1-top-a) passes sign-off with the release bars too (SIGNOFF PASS, 30
 checks, setup +5.2 ps, hold +4.8 ps at FF, levels against rc1-slice-a's
-release run; runs/signoff_mazama_pxt_rc1.txt).
+release run; runs/signoff_mazama_pxt_rc1.txt). The own checks on rc1-top-a
+pass apart from the clock skew and strip utilization targets, which stay
+pending.
 **Revision B's slice is signed off** (rc1-slice-b, SIGNOFF PASS with the
 release bars, 30 checks, its outline and pins frozen to revision A's and its
-floorplan matching revision A's); **revision B's top is not**: its
-first global route overflowed beside the completion table's SRAM, and
-with fewer reserved tracks there (commit 2c8fe0f) it routed; its ECO was
-still running when the session's runs ended (rc1-top-b).
+floorplan matching revision A's); **revision B's top is not**. Its first
+build (rc1-top-b) reached GDS with setup +5.2 ps and hold +4.8 ps at FF,
+and sign-off's layout and timing checks on it passed but for two: routing
+(8 end-of-line markers against the slice abstract at `free_id[9]`) and
+clocks (port skew 82.4 ps against 47.2 ps at SS, after the global route's
+repair had moved clock buffers to SLVT). Both causes are fixed in the flow
+(commits 4f6de28 and 435093d), and the top is being built again on them
+(rc1-top-b2), which had not reached sign-off at this commit.
 Release 1.0 is therefore not recorded. Each miss stands in signoff/pending
 or in the list below with its figure (runs/release_build_rc1.rst).
 
@@ -38,26 +44,27 @@ or in the list below with its figure (runs/release_build_rc1.rst).
 Revision A's figures come from the signed-off runs pass-slice-19 and
 pass-top-18 (RTL of commit 0a0dc88, the ECO of commit c9301d9, sign-off
 and own checks from a checkout of commit 4ef4747) and from the release
-build rc1 (commit 75fc7cb); revision B's from rc1 and from earlier runs
-where named. Sign-off's records are runs/signoff.csv,
-runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt and
-runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. A clean clone of commit ae6df04 ran `.ci/run`: 10 passed, 0 failed
-(1,399 s of steps, beside layout runs); the commits after it change the
-flow (the split of wide clock nets, the ECO's net lookup, revision B's
-top route settings, the release step of `make signoff`), records and
-documents.
+build rc1 (commit 75fc7cb, the top's ECO of commit e1662de, own checks
+from a checkout of commit 435093d); revision B's from rc1 and from earlier
+runs where named. Sign-off's records are runs/signoff.csv,
+runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
+runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. CI ran
+`.ci/run` on a clean checkout of commit 45929e0 and passed in 1,930 s;
+the commits after it change the ECO's restart, the slice abstract, the
+final report's order of SDC and parasitics, the global route's setup
+repair, the sign-off step of `make signoff`, records and documents.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
 | clock, slice | 0.943 ns at SS, 0.63 V, 100 C | +5.1 ps worst setup, every mode and corner | +5.4 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
 | hold, slice | at SS, TT and FF, both modes | +5.5 ps | +1.1 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
-| clock, top | as above | +7.8 ps worst setup, every mode and corner | not built to sign-off | sign-off slack, pass-top-18 |
-| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF) | not built to sign-off | sign-off slack, pass-top-18 |
-| flat timing across the levels | as above | setup at SS +5.2 ps inside the slices, +25.7 ps between top and slices, +7.8 ps top only; hold at FF +8.7, +27.2 and +5.9 ps; shift mode met at SS and FF | not run | flat-timing, pass-top-18 |
+| clock, top | as above | +7.8 ps worst setup, every mode and corner (rc1-top-a +5.2 ps) | rc1-top-b +5.2 ps; sign-off slack passes | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b |
+| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF); rc1-top-a +4.8 ps | rc1-top-b +4.8 ps (FF) | sign-off slack, pass-top-18, rc1-top-a; final report, rc1-top-b |
+| flat timing across the levels | as above | rc1-top-a: setup at SS +5.2 ps inside the slices, +2.9 ps between top and slices, +5.2 ps top only; hold at FF +8.7, +26.0 and +4.8 ps; shift mode met | not run | flat-timing, rc1-top-a |
 | clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | sign-off's skew figure 86.0 ps; own report not run | clock-report-slice, pass-slice-19; sign-off, rc1 |
-| clock skew, top registers | at most 80 ps at SS | 336.8 ps (344.4 to 681.2 ps, mean 616.4 ps; the core reset synchronizer's output register is set 250 ps early by design) | not built | clock-report-top, pass-top-18 |
+| clock skew, top registers | at most 80 ps at SS | 335.6 ps (420.0 to 755.6 ps, mean 685.0 ps; the core reset synchronizer's output register is set 250 ps early by design) | final report of rc1-top-b: 419.0 ps | clock-report-top, rc1-top-a |
 | clock pin slew | 60 ps at TT | slice 44.0 ps, top passes | slice 39.8 ps | sign-off clocks, rc1-slice-a, rc1-slice-b, pass-top-18 |
-| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps | sign-off clocks |
+| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 82.4 ps at SS in rc1-top-b (fails, cause fixed in the flow) | sign-off clocks |
 | hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | slice 101 hold and skew buffers in the ECO | final reports, ECO logs |
 | mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 26 of 30 and 19 of 20 (signoff --only mutants, before the bench's SRC_HOME step) | sign-off runs |
 | coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off runs |
@@ -67,28 +74,33 @@ documents.
 | completion latency | at most 9 cycles | 7, and 8 after a stall | as A | every bench run |
 | SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | slice 12.1% (pass-slice-b4) | final reports |
 | slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 28,466 cells, 4,266.9 um2 (+6.6% over A) in the same outline | final report, pass-slice-19; sign-off, rc1-slice-b |
-| top utilization | 40% to 60% of the strip | 36.1% of the strip (fails) | not built | targets-top, pass-top-18 |
+| top utilization | 40% to 60% of the strip | 35.9% of the strip in rc1-top-a (fails) | not run | targets-top, rc1-top-a |
 | die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | same outlines, held by sign-off's frozen check | sign-off goals and frozen |
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
 | channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
 | static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497% | sign-off ir, rc1; ir-slice, pass-slice-19 |
-| static IR drop, top | 2.5% | sign-off passes; own analysis 1.79% VDD, 1.31% VSS with the bump model | not built | sign-off ir; ir-top, pass-top-18 |
-| static IR drop, both levels | 3% per rail | 2.24% VDD, 1.72% VSS (pass-slice-19 and pass-top-18) | not built | ir-slice and ir-top added |
-| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, pass-top-18) in both modes | not run | scan-enable-slice, scan-enable-top |
-| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included) | not run | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | slice clean | sign-off runs |
+| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b) | sign-off ir; ir-top, rc1-top-a |
+| static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | not run | ir-slice and ir-top added |
+| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | not run | scan-enable-slice, scan-enable-top |
+| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | not run | scan-sim-slice, scan-sim-top |
+| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b: 8 router markers at the slice pins (cause fixed in the abstract), DRC and LVS not run | sign-off runs |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
-| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top not built | floorplan comparison, sign-off frozen |
-| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off | runs/signoff_*.txt |
+| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b against rc1-top-a), own comparison not run | floorplan comparison, sign-off frozen |
+| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off (rc1-top-b: routing and clocks fail in a run of the layout checks) | runs/signoff_*.txt, runs/release_build_rc1.rst |
 
-`make -j2 signoff NUM_CORES=8 SIGNOFF_CORES=8` builds both revisions side
-by side at 8 threads each. In run rc1 on this machine's 15 cores each
-slice took 83 minutes from synthesis to its final database and revision
-A's top 2 hours 45 minutes more to its final database (its stopped ECO
-left out, the ECO that ran again 50 minutes); the slices' sign-off runs
-with the release bars took 29 and 39 minutes at 4 threads and the top's
-45 minutes at 8. The whole of it
-has not yet run to its end in one go (runs/release_build_rc1.rst).
+`make -j4 signoff NUM_CORES=8` builds both revisions side by side at 8
+threads a layout run. Each level is signed off once, with the release bars;
+the slice's run (4 threads) goes beside the top's layout, and the top's
+(8 threads) follows it. `RELEASE=0 SIGNOFF_FLAGS=--record` gives plain
+runs that renew runs/signoff.csv instead. In run rc1 on this machine's 15
+cores each slice took 83 minutes from synthesis to its final database,
+revision A's top 2 hours 45 minutes more (its stopped ECO left out, the
+ECO that ran again 50 minutes) and revision B's top about 3 hours 50
+minutes (a global route of 103 minutes and an ECO of 110 minutes in two
+sessions); the slices' sign-off runs took 29 and 39 minutes at 4 threads
+and the top's 45 minutes at 8. From these stage times the whole of it
+should end in about 6 hours, bound by revision B's top. It has not yet
+run to its end in one go (runs/release_build_rc1.rst).
 
 ## Status
 
@@ -115,14 +127,16 @@ Closed:
   pass, apart from the clock skew and strip utilization targets below; the
   slice rebuilt from a clean clone (rc1-slice-a) is the same layout and
   passes sign-off with the release bars, and so does the top rebuilt on it
-  (rc1-top-a, 30 checks)
+  (rc1-top-a, 30 checks), whose own checks pass with the same two
+  exceptions
 - revision B's slice: rc1-slice-b passes sign-off with the release bars
   (30 checks, IR 0.497% against 0.5%), and its floorplan matches revision
   A's
 - the ECO: Vt swaps, sizing, useful skew, hold in every mode and corner, a
   second hold pass on its own route, slew repair with driver sizing and a
-  clock pin bound per level, and a restart that leaves alone a pin that the
-  router finds without an access point
+  clock pin bound per level, and a restart in a new session that leaves
+  alone a pin that the router finds without an access point and routes its
+  cell's nets again
 - clock trees built from the floorplan: gates clustered like registers,
   gates of more than 16 registers split in the slice, fed pins measured and
   corrected, and at the top regional trees from the slices' trunk with
@@ -140,29 +154,36 @@ Closed:
   kept out of the sign-off set), coverage and mutants pass at both levels;
   `make model REV=b` passes
 - `make signoff`, which builds both revisions at both levels, the hand-off
-  views (with the shift-mode SDC), the sign-off runs, the own checks and
-  then the release runs of each level
+  views (with the shift-mode SDC), a release run of sign-off at each level
+  (the slice's beside the top's layout) and the own checks
 
 Open (signoff/pending and below):
-- revision B's top (rc1-top-b): global route met no overflow only with 5%
-  of M4 and M6 kept back, its worst path after global route was
-  `s_axi_aclken` into the AXI clock gate at -45.0 ps, and 42 `req_out_hdr`
-  ports were under the ECO's hold margin without a buffer (the ECO does not
-  buffer ports); its ECO, sign-off and own checks, the top's floorplan
-  comparison and its hand-off views are open
+- revision B's top: rc1-top-b reached GDS (58,123 cells, setup +5.2 ps,
+  hold +4.8 ps at FF), and in a sign-off run of its layout and timing
+  checks routing failed on 8 end-of-line markers against the slice
+  abstract at `free_id[9]` and clocks on port skew (82.4 ps against 47.2
+  ps at SS); the abstract and the global route's repair are fixed (commits
+  4f6de28 and 435093d) and rc1-top-b2 is being built on them; its whole
+  sign-off, own checks, floorplan comparison and hand-off views are open,
+  and its global route still needs 5% of M4 and M6 kept back beside the
+  completion table's SRAM
 - the release build from a clean clone: `make signoff` has not yet run to
-  its end in one go (rc1's release runs were started by hand, and its own
-  checks were not run on the rebuilt tops); in rc1-top-a the largest clock
-  pin slew is 118.3 ps at SS on a clock gate, since the ECO's second hold
-  pass reroutes nets after its slew step and no step checks them again
-  (sign-off's clocks check, at TT, passes)
-- release 1.0, which waits for both revisions' tops
+  its end in one go (rc1's release runs were started by hand)
+- release 1.0, which waits for revision B's top
+- the ECO reads the SDC before the parasitics, so its figures for port
+  paths rest on a reference register chosen on unannotated clock arrivals
+  (off by up to 68 ps in rc1-top-b), and it never buffers a port; its
+  second hold pass reroutes nets after its slew step with no second check
+  of clock pins (largest clock pin slew 118.3 ps at SS in rc1-top-a and
+  112.5 ps in rc1-top-b, both on clock gates; sign-off's clocks check, at
+  TT, passes on rc1-top-a)
 - the own clock report's skew targets: slice 119.4 ps against 50 ps (with
-  the ECO's delayed clock pins), top 336.8 ps against 80 ps (pass-top-18,
+  the ECO's delayed clock pins), top 335.6 ps against 80 ps (rc1-top-a,
   one register set 250 ps early by design)
-- the top's strip utilization (36.1% against 40% to 60%), the strip's
-  height being set by the domain tables
-- the top's hold buffers (8,265 from the flow in pass-top-18)
+- the top's strip utilization (35.9% against 40% to 60% in rc1-top-a), the
+  strip's height being set by the domain tables
+- the top's hold buffers (8,265 from the flow in pass-top-18, 7,493 in
+  rc1-top-a, 10,387 in rc1-top-b)
 - revision B's slice passes IR by 0.003 points (0.497% against 0.5%)
 - our own shift-mode timing (flat and per level) leaves the registers behind
   clock gates untimed, since a gate whose SE is held at 1 passes no rising
