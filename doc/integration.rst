@@ -354,7 +354,10 @@ bands. The slice's closes M1 to M4 with one obstruction each over the
 whole outline below a band of 2 um along its north edge, and keeps its
 shapes on M5 and M6. The top's closes M1 to M7 with one obstruction each
 below a band of 2 um along its north edge and east of a band of 2 um along
-its west edge, and keeps its shapes on M8 and M9.
+its west edge, and keeps its shapes on M8 and M9. A level's own wire
+that overlaps one of its pins is left out of the obstructions where it
+lies within 30 nm of the pin, because the pin's spacing covers it and the
+top's router otherwise kept an end-of-line marker against it.
 
 The timing models are written one corner a session, since a session with
 both corners loaded gave the fast model the slow clock-to-output. Each is
@@ -378,9 +381,7 @@ is set, and defines ``clk_axi`` on the output of the clock gate that
 ``s_axi_aclken`` enables.
 
 Revision B's slice views come from a signed-off layout (run rc1-slice-b).
-Its abstract, written after commit 4f6de28, drops five M5 wire ends that
-stood 7 to 19 nm below their pins and stopped the top's router. Revision
-B's top views come from a layout that is not signed off yet (see `Open
+Revision B's top views come from a layout that is not signed off yet (see `Open
 items`_).
 
 The slice as a block

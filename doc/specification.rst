@@ -273,7 +273,11 @@ freed tracks over the SRAM rows. It is built for ``clk`` alone: with
 ``clk_axi`` defined on the gate's output, the tree builder clocked that
 gate far behind the registers. Port budgets count from the mean register
 arrival once the tree is built, so the constraints are read again before
-setup and hold are repaired at both corners.
+setup and hold are repaired at both corners. The global route's setup
+repair leaves every cell that drives a clock net as it is: in revision
+B's first top (run rc1-top-b) it moved the trunk and one region's buffers
+to SLVT, and that region's registers on port paths came out 44 ps ahead
+of the rest, over sign-off's port skew bound.
 
 After routing, the ECO may delay the clock pin of a register or clock gate
 that still misses setup once its path is all SLVT, by one or two buffers
@@ -292,7 +296,8 @@ whose own output stays over the limit. At the top it then times the
 rerouted layout again in each mode and corner and buffers every endpoint
 under 5 ps of hold in one more route. A pin that the detailed route finds
 without an access point restarts the stage, in a session of its own, with
-that pin left without ECO buffers.
+that pin left without ECO buffers and the wires of its cell's signal nets
+removed, so that the router looks for the pin's access again.
 
 At the top, each loaded slice output gets a buffer at its pin in the
 repair stage, so that the slice's timing model sees a short load. In the
@@ -1780,8 +1785,8 @@ Planned and measured size
 
 The plan sized the slice at about 26,500 placed cells and the top at about
 14,500 cells of its own. The figures below are the synthesized netlists of
-the release build (run rc1, the ``make signoff`` of the commit that the
-release notes name) and the routed databases of the signed-off runs; they
+the release build (run rc1, ``make signoff`` in a clean clone of commit
+75fc7cb) and the routed databases of the signed-off runs; they
 replace the plan's estimates for the integration of either level.
 
 .. list-table::
