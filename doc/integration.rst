@@ -486,6 +486,8 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
   its floorplan matches revision A's. Revision B's top has not been
   signed off: its first build (run rc1-top-b) failed sign-off's routing
   check on 8 markers against the slice abstract and its port skew bound
-  (82.4 ps at SS), and the build on the corrected flow had not reached
-  sign-off. The top's sign-off, its floorplan comparison against revision
+  (82.4 ps at SS). The build on the corrected abstract and repair (run
+  rc1-top-b2) routed with no marker, but after its detailed route 56 of
+  its 1,908 port registers still stood more than 47.2 ps from their mean
+  (``req_in_ready`` 105.8 ps late), and it had not reached sign-off. The top's sign-off, its floorplan comparison against revision
   A and its hand-off views are open (README).

@@ -315,8 +315,77 @@ with the clock tree held. The checksums of ``slack.tcl`` and
 ``global_route.tcl`` in that tree were set to the new files without
 rerunning the earlier stages: the tree stage's repair runs the same
 commands as before, and the slice's global route, whose repair never
-moved a clock cell, was not run again. The record of this build
-continues below as its stages end.
+moved a clock cell, was not run again. Its global route, with 1,869 clock tree cells held during setup repair,
+read -171.3 ps before repair and met setup after three rounds, with no
+overflow and no slew violation. Every clock cell has the master that the
+tree gave it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route
+     - rc1-top-b
+     - rc1-top-b2
+   * - setup at SS, before repair
+     - -189.4 ps
+     - -171.3 ps
+   * - setup at SS, after three rounds
+     - -45.0 ps
+     - +5.2 ps
+   * - hold at FF, after three rounds
+     - +9.6 ps
+     - +10.0 ps
+   * - clock cells moved by repair
+     - 8, to SLVT
+     - none
+   * - detailed route markers
+     - 8
+     - 0
+
+The stage took 6,224 s and the detailed route 1,801 s. The ECO was running
+when this record was written, and the build has not reached sign-off.
+
+The port registers' clock arrival was read at SS on the detailed route's
+extracted layout, for the 1,908 registers that sign-off lists as port
+registers of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - rc1-top-b, final
+     - rc1-top-b2, detailed route
+   * - all 1,908 (mean)
+     - 604.7 ps
+     - 667.3 ps
+   * - request queue data (512)
+     - 578.9 ps
+     - 663.8 ps
+   * - quota (32)
+     - 692.1 ps
+     - 743.3 ps
+   * - retire queue (9)
+     - 680.4 ps
+     - 718.4 ps
+   * - request path control (3)
+     - 705.9 ps
+     - 771.4 ps
+   * - more than 47.2 ps from the mean
+     - 56
+     - 56
+
+Holding the tree put the request queue back on the mean, but the late
+group stays. ``req_in_ready`` is the latest, 105.8 ps after the mean. Its
+clock runs through region 1's ungated register tree, which the tree stage
+delays by seven ``delaybuf`` cells to put those registers on the mean
+(it read region 1's registers at 638.4 ps against a target of 634.5 ps).
+Routed and extracted, the chain and its branches take 310.9 ps from
+``clock_region_1`` to the register, which sees the edge 726.1 ps after
+``clk``, 87.7 ps later than the tree stage's estimate. Port skew is therefore
+expected to fail again at sign-off. The fix has to take delay out of the
+late branches after routing, for example by removing delay buffers from
+such a chain in the ECO while hold allows, and it was not made in this
+session.
 
 Own checks on rc1-top-a
 -----------------------
@@ -360,7 +429,10 @@ Not run or not checked
 
 The slice release runs were started by hand while the tops were built,
 and the top's release run by hand after its ECO ran again, so ``make
-signoff`` has not yet run to its end in one go. Its own checks ran on
+signoff`` has not yet run to its end in one go. Its new sign-off step was
+run once on its own, ``make signoff-slice-run`` on rc1-slice-a: a release
+run, SIGNOFF PASS with 29 checks in 35 minutes at 4 threads, and its exit
+status written as the step expects. Its own checks ran on
 rc1-top-a afterwards (above); none ran on revision B's top.
 
 The ECO's hold plans and its own timing read the SDC before the

@@ -33,9 +33,12 @@ build (rc1-top-b) reached GDS with setup +5.2 ps and hold +4.8 ps at FF,
 and sign-off's layout and timing checks on it passed but for two: routing
 (8 end-of-line markers against the slice abstract at `free_id[9]`) and
 clocks (port skew 82.4 ps against 47.2 ps at SS, after the global route's
-repair had moved clock buffers to SLVT). Both causes are fixed in the flow
-(commits 4f6de28 and 435093d), and the top is being built again on them
-(rc1-top-b2), which had not reached sign-off at this commit.
+repair had moved clock buffers to SLVT). The second build on the fixed
+flow (rc1-top-b2, commits 4f6de28 and 435093d) met setup after global
+route (+5.2 ps, hold +10.0 ps at FF) and left no marker after detailed
+route, but its port registers still spread too far (56 of 1,908 more than
+47.2 ps from their mean, `req_in_ready` 105.8 ps late behind a chain of
+tree-stage delay buffers), and it had not reached sign-off at this commit.
 Release 1.0 is therefore not recorded. Each miss stands in signoff/pending
 or in the list below with its figure (runs/release_build_rc1.rst).
 
@@ -61,10 +64,10 @@ repair, the sign-off step of `make signoff`, records and documents.
 | clock, top | as above | +7.8 ps worst setup, every mode and corner (rc1-top-a +5.2 ps) | rc1-top-b +5.2 ps; sign-off slack passes | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b |
 | hold, top | at SS, TT and FF, both modes | +5.9 ps (FF); rc1-top-a +4.8 ps | rc1-top-b +4.8 ps (FF) | sign-off slack, pass-top-18, rc1-top-a; final report, rc1-top-b |
 | flat timing across the levels | as above | rc1-top-a: setup at SS +5.2 ps inside the slices, +2.9 ps between top and slices, +5.2 ps top only; hold at FF +8.7, +26.0 and +4.8 ps; shift mode met | not run | flat-timing, rc1-top-a |
-| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | sign-off's skew figure 86.0 ps; own report not run | clock-report-slice, pass-slice-19; sign-off, rc1 |
+| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | 92.7 ps (300.6 to 393.4 ps); sign-off's skew figure 86.0 ps | clock-report-slice, pass-slice-19, rc1-slice-b; sign-off, rc1 |
 | clock skew, top registers | at most 80 ps at SS | 335.6 ps (420.0 to 755.6 ps, mean 685.0 ps; the core reset synchronizer's output register is set 250 ps early by design) | final report of rc1-top-b: 419.0 ps | clock-report-top, rc1-top-a |
 | clock pin slew | 60 ps at TT | slice 44.0 ps, top passes | slice 39.8 ps | sign-off clocks, rc1-slice-a, rc1-slice-b, pass-top-18 |
-| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 82.4 ps at SS in rc1-top-b (fails, cause fixed in the flow) | sign-off clocks |
+| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 82.4 ps at SS in rc1-top-b (fails); rc1-top-b2 after detailed route: 56 registers over, the latest 105.8 ps after the mean (own reading) | sign-off clocks; runs/release_build_rc1.rst |
 | hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | slice 101 hold and skew buffers in the ECO | final reports, ECO logs |
 | mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 26 of 30 and 19 of 20 (signoff --only mutants, before the bench's SRC_HOME step) | sign-off runs |
 | coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off runs |
@@ -73,17 +76,17 @@ repair, the sign-off step of `make signoff`, records and documents.
 | request latency | at most 8 cycles | 3, and 4 after a stall | as A | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | as A | every bench run |
 | SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | slice 12.1% (pass-slice-b4) | final reports |
-| slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 28,466 cells, 4,266.9 um2 (+6.6% over A) in the same outline | final report, pass-slice-19; sign-off, rc1-slice-b |
+| slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 55.5% routed (28,466 cells, 4,266.9 um2, +6.6% over A) in the same outline; the own check's band (46% to 54%) is revision A's and fails it | final report, pass-slice-19; targets-slice, rc1-slice-b |
 | top utilization | 40% to 60% of the strip | 35.9% of the strip in rc1-top-a (fails) | not run | targets-top, rc1-top-a |
 | die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | same outlines, held by sign-off's frozen check | sign-off goals and frozen |
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
 | channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
-| static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497% | sign-off ir, rc1; ir-slice, pass-slice-19 |
+| static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497%; own analysis 0.337% VDD, 0.495% VSS | sign-off ir, rc1; ir-slice, pass-slice-19, rc1-slice-b |
 | static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b) | sign-off ir; ir-top, rc1-top-a |
 | static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | not run | ir-slice and ir-top added |
-| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | not run | scan-enable-slice, scan-enable-top |
-| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | not run | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b: 8 router markers at the slice pins (cause fixed in the abstract), DRC and LVS not run | sign-off runs |
+| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | slice 3,596 pins (rc1-slice-b); top not run | scan-enable-slice, scan-enable-top |
+| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | slice 3,388 flops (rc1-slice-b); top not run | scan-sim-slice, scan-sim-top |
+| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b: 8 router markers at the slice pins, DRC and LVS not run; rc1-top-b2 on the corrected abstract: no marker after detailed route | sign-off runs, detailed route |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
 | floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b against rc1-top-a), own comparison not run | floorplan comparison, sign-off frozen |
 | sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off (rc1-top-b: routing and clocks fail in a run of the layout checks) | runs/signoff_*.txt, runs/release_build_rc1.rst |
@@ -130,8 +133,10 @@ Closed:
   (rc1-top-a, 30 checks), whose own checks pass with the same two
   exceptions
 - revision B's slice: rc1-slice-b passes sign-off with the release bars
-  (30 checks, IR 0.497% against 0.5%), and its floorplan matches revision
-  A's
+  (30 checks, IR 0.497% against 0.5%), its floorplan matches revision A's,
+  and its own checks pass (scan shift 3,388 flops, scan enable 3,596 pins,
+  IR 0.337% and 0.495% at the workload's activity) apart from the clock
+  skew and utilization targets
 - the ECO: Vt swaps, sizing, useful skew, hold in every mode and corner, a
   second hold pass on its own route, slew repair with driver sizing and a
   clock pin bound per level, and a restart in a new session that leaves
@@ -155,18 +160,26 @@ Closed:
   `make model REV=b` passes
 - `make signoff`, which builds both revisions at both levels, the hand-off
   views (with the shift-mode SDC), a release run of sign-off at each level
-  (the slice's beside the top's layout) and the own checks
+  (the slice's beside the top's layout) and the own checks; its sign-off
+  step ran once on its own (`make signoff-slice-run` on rc1-slice-a, SIGNOFF
+  PASS with the release bars in 35 minutes at 4 threads)
 
 Open (signoff/pending and below):
 - revision B's top: rc1-top-b reached GDS (58,123 cells, setup +5.2 ps,
   hold +4.8 ps at FF), and in a sign-off run of its layout and timing
   checks routing failed on 8 end-of-line markers against the slice
   abstract at `free_id[9]` and clocks on port skew (82.4 ps against 47.2
-  ps at SS); the abstract and the global route's repair are fixed (commits
-  4f6de28 and 435093d) and rc1-top-b2 is being built on them; its whole
-  sign-off, own checks, floorplan comparison and hand-off views are open,
-  and its global route still needs 5% of M4 and M6 kept back beside the
-  completion table's SRAM
+  ps at SS). The abstract and the global route's repair are fixed (commits
+  4f6de28 and 435093d); rc1-top-b2, built on them, has no marker after
+  detailed route and meets setup at global route, but its port registers
+  still spread over the bound (56 of 1,908, `req_in_ready` 105.8 ps late
+  behind region 1's seven tree-stage delay buffers), and no flow step yet
+  takes delay out of a late branch after routing. Its whole sign-off, own
+  checks, floorplan comparison and hand-off views are open, and its global
+  route still needs 5% of M4 and M6 kept back beside the completion
+  table's SRAM
+- revision B's slice utilization: 55.5% routed, over the own check's band
+  of 46% to 54%, which is revision A's; the requirements give about 54%
 - the release build from a clean clone: `make signoff` has not yet run to
   its end in one go (rc1's release runs were started by hand)
 - release 1.0, which waits for revision B's top
