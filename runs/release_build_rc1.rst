@@ -342,8 +342,11 @@ tree gave it:
      - 8
      - 0
 
-The stage took 6,224 s and the detailed route 1,801 s. The ECO was running
-when this record was written, and the build has not reached sign-off.
+The stage took 6,224 s and the detailed route 1,801 s. The ECO's Vt swaps
+took setup from -22.8 ps to +5.7 ps at SS in 21 rounds, and 139 hold
+endpoints were given buffers. The ECO was stopped in its route, because
+the port skew reading below shows that the build cannot pass sign-off's
+clocks check as it stands, and the build has not reached sign-off.
 
 The port registers' clock arrival was read at SS on the detailed route's
 extracted layout, for the 1,908 registers that sign-off lists as port
