@@ -110,10 +110,11 @@ endpoints got buffers. Its route then stopped::
 its own, so the second session, with that pin left alone, stopped on the
 same pin and the stage failed. The restart now also destroys the wires of
 the named cell's signal nets (``_41393_``, ``_41397_``, ``_41398_``), and
-it leaves the stopped session before the next one starts (commit 4f6de28):
-the old restart ran the new session from inside the stopped one, which
-kept its 11 GB and about two cores of router threads busy for the whole
-second session. With the fix the second session routed:
+with that change the second session routed. The restart also ran the new
+session from inside the stopped one, which kept its 11 GB and about two
+cores of router threads busy for the whole second session, so it now ends
+the stopped session with exit status 3 and ``flow/common/eco_attempts.sh``
+starts the next (commit 4f6de28, after this run). The run gave:
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +142,11 @@ slice, where ``u_id_pool.g_fifo[n].u_fifo.data_d[93]`` enters::
 Revision B's slice wire reaches 7 nm below the pin's lower edge, and the
 abstract kept that end as an obstruction (67.68 155.653 67.704 155.728),
 which overlaps the pin without lying inside it. Revision A's wire ends
-inside the pin. Five M5 pins of revision B's slice have such an end (the views step of rc1-top-b2 drops 16 obstructions where rc1-top-b's dropped 10). The
+inside the pin. Five M5 pins of revision B's slice have such an end. The
 abstract now drops an obstruction that overlaps a pin and lies within 30
 nm of it on every side (commit 4f6de28). Revision A's abstract comes out
-byte for byte the same, and revision B's loses these five rectangles.
+byte for byte the same, and revision B's loses exactly these five
+rectangles.
 Sign-off's routing check allows no marker, and the obstructions are part
 of the top's database from its floorplan on, so revision B's top was
 built again from synthesis on the new abstract (rc1-top-b2, below).
@@ -178,8 +180,8 @@ Port budgets and the order of SDC and parasitics
 ------------------------------------------------
 
 The first final report of rc1-top-b read -40.6 ps of hold at FF on
-``req_out_hdr``, and the ECO's hold plan after its route listed 232 ports under its
-margin. Both read the SDC before the parasitics. The SDC chooses each
+``req_out_hdr``, and the ECO's hold plan after its route listed 232
+ports under its margin. Both read the SDC before the parasitics. The SDC chooses each
 port budget's reference register (``at_mean_arrival``) by clock arrival
 when it is read, so that choice was made on unannotated wires::
 
@@ -307,15 +309,17 @@ Revision B's top, second build (rc1-top-b2)
 
 rc1-top-b2 is revision B's top built again in a tree of its own from
 rc1-slice-b's final database, with the slice views written by the views
-step of commit 4f6de28 (16 obstructions dropped inside or at the ends of pins, against 10)
-and the flow of commit 435093d. Its synthesis, floorplan, placement and
+step of commit 4f6de28 (16 obstructions dropped inside or at the ends
+of pins, against 10) and the flow of commit 435093d. Its synthesis, floorplan, placement and
 tree ran from scratch (tree stage 1,468 s). Its first global route was
-stopped when the port skew cause was found, and the stage started again
+stopped when the clock cells' swap to SLVT was found, and the stage started again
 with the clock tree held. The checksums of ``slack.tcl`` and
 ``global_route.tcl`` in that tree were set to the new files without
 rerunning the earlier stages: the tree stage's repair runs the same
 commands as before, and the slice's global route, whose repair never
-moved a clock cell, was not run again. Its global route, with 1,869 clock tree cells held during setup repair,
+moved a clock cell, was not run again.
+
+Its global route, with 1,869 clock tree cells held during setup repair,
 read -171.3 ps before repair and met setup after three rounds, with no
 overflow and no slew violation. Every clock cell has the master that the
 tree gave it:
