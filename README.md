@@ -48,8 +48,8 @@ Revision A's figures come from the signed-off runs pass-slice-19 and
 pass-top-18 (RTL of commit 0a0dc88, the ECO of commit c9301d9, sign-off
 and own checks from a checkout of commit 4ef4747) and from the release
 build rc1 (commit 75fc7cb, the top's ECO of commit e1662de, own checks
-from a checkout of commit 435093d); revision B's from rc1 and from earlier
-runs where named. Sign-off's records are runs/signoff.csv,
+with the scripts as they stand at this commit); revision B's from rc1,
+rc1-top-b2 and earlier runs where named. Sign-off's records are runs/signoff.csv,
 runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
 runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. CI ran
 `.ci/run` on a clean checkout of commit 45929e0 and passed in 1,930 s;
