@@ -52,10 +52,10 @@ with the scripts as they stand at this commit); revision B's from rc1,
 rc1-top-b2 and earlier runs where named. Sign-off's records are runs/signoff.csv,
 runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
 runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. CI ran
-`.ci/run` on a clean checkout of commit 45929e0 and passed in 1,930 s;
-the commits after it change the ECO's restart, the slice abstract, the
-final report's order of SDC and parasitics, the global route's setup
-repair, the sign-off step of `make signoff`, records and documents.
+`.ci/run` on a clean checkout of commit 45929e0 and passed in 1,930 s,
+and a clean clone of commit 2771cc5 ran it on this machine with 10 passed
+and 0 failed (beside no layout run); the commits after 2771cc5 change
+records and documents only.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
