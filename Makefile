@@ -136,7 +136,7 @@ $(eval $(call slice_stage,3_4_detail_place,$(SLICE)/3_3_repair_design.odb,flow/c
 $(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl flow/common/clock_gates.tcl $(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_1_global_route,$(SLICE)/4_1_cts.odb,flow/common/global_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_2_detail_route,$(SLICE)/5_1_global_route.odb,flow/common/detail_route.tcl,$(SLICE_ROUTE_INPUTS)))
-$(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh $(SLICE_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
+$(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh flow/common/port_clock_trim.tcl $(SLICE_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
 $(eval $(call slice_stage,5_4_fill,$(SLICE)/5_3_eco.odb,flow/common/fill.tcl,$(SLICE_ROUTE_INPUTS)))
 
 # pxt_slice: reports and floorplan rules
@@ -310,7 +310,7 @@ $(eval $(call top_stage,3_4_detail_place,$(TOP)/3_3_repair_design.odb,flow/commo
 $(eval $(call top_stage,4_1_cts,$(TOP)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl flow/common/clock_gates.tcl $(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/common/global_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/common/detail_route.tcl,$(TOP_ROUTE_INPUTS)))
-$(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh $(TOP_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
+$(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh flow/common/port_clock_trim.tcl $(TOP_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
 $(eval $(call top_stage,5_4_fill,$(TOP)/5_3_eco.odb,flow/common/fill.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,final,$(TOP)/5_4_fill.odb,flow/common/final.tcl,$(TOP_ROUTE_INPUTS)))
 

@@ -236,7 +236,14 @@ proc route_new_cells {old_insts new_buffers reroute_name} {
       }
     }
   }
-  foreach name $reroute_nets {
+  route_incremental $reroute_nets
+}
+
+# The named nets lose their wires, and the incremental route that
+# global_route -start_incremental began is finished, global and detailed.
+proc route_incremental {net_names} {
+  set block [ord::get_db_block]
+  foreach name $net_names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: no net $name"
@@ -376,6 +383,34 @@ set hold_buffer_slow_ps 35.0
 # Swaps change no placement or wire, so they come first, and the hold and
 # skew plans below time the swapped cells.
 set plan_db $::env(INPUT_DB)
+
+# port registers' clock
+# Where the level sets eco_port_clock_trim, buffers with one load come out
+# of late branches of the clock tree (flow/common/port_clock_trim.tcl),
+# and the changed nets are routed again, with the nets of the router's
+# markers, before the swaps and plans below time the layout.
+if {[info exists eco_port_clock_trim] && $eco_port_clock_trim} {
+  source flow/common/port_clock_trim.tcl
+  set trim [port_trim_plan]
+  if {[llength $trim] > 0} {
+    global_route -start_incremental
+    set trim_nets {}
+    foreach inst $trim {
+      lappend trim_nets [[port_trim_remove $inst] getName]
+    }
+    route_incremental $reroute_nets
+    set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
+    puts "eco: [llength $trim] clock buffers taken out, [llength $trim_nets] clock nets and\
+      [llength $reroute_nets] marker nets routed again, [count_markers $marker_report] router markers left"
+    set reroute_nets {}
+    set plan_db [file rootname $::env(OUTPUT_DB)]_trimmed.odb
+    write_db $plan_db
+    read_extracted $plan_db
+    report_worst "after the port clock trim"
+    port_trim_plan 0
+  }
+}
+
 set swapped [llength [improve_rounds swap_path "to SLVT"]]
 if {$swapped > 0} {
   report_worst "after swaps"

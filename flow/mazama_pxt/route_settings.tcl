@@ -88,6 +88,11 @@ set eco_buffer_padding 1
 # entries read 78.9 ps at SS and 74.7 ps at TT, against sign-off's 60 ps
 # at TT, so the top's bound at SS is 60 ps.
 set eco_clock_pin_slew_ps 60.0
+# Revision B's top (run rc1-top-b2) routed region 1's 21 late port
+# registers 82 to 90 ps after the mean at SS, against sign-off's 47.2 ps:
+# the ECO takes delay out of such branches (flow/common/port_clock_trim.tcl).
+# A layout whose port registers are within the bound is left unchanged.
+set eco_port_clock_trim 1
 
 
 # routing
