@@ -162,6 +162,22 @@ proc merge_hold_plan {plan_file worst_name} {
   close $file
 }
 
+# The cells given are legalized while every other placed cell is locked.
+proc legalize_only {cells} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Routing of new and moved cells
 # The old cells are locked while the new ones are legalized. The router
 # keeps the access points that it found for untouched cells, and one beside
@@ -389,24 +405,91 @@ set plan_db $::env(INPUT_DB)
 # of late branches of the clock tree (flow/common/port_clock_trim.tcl),
 # and the changed nets are routed again, with the nets of the router's
 # markers, before the swaps and plans below time the layout.
+source flow/common/port_clock_trim.tcl
+set trim {}
 if {[info exists eco_port_clock_trim] && $eco_port_clock_trim} {
-  source flow/common/port_clock_trim.tcl
   set trim [port_trim_plan]
-  if {[llength $trim] > 0} {
-    global_route -start_incremental
-    set trim_nets {}
-    foreach inst $trim {
-      lappend trim_nets [[port_trim_remove $inst] getName]
+}
+
+# clock repeaters
+# A clock net with a single load, a tree cell more than
+# eco_clock_repeater_um from its driver, gets a buffer of the driver's
+# master halfway, on the net's own rule. In revision B's top (run
+# rc1-top-b2) the trunk's first net runs 205 um from the clock port's
+# buffer to the strip's centre, and after the ECO's route its end read
+# 345 ps of slew at SS and 343 ps at TT against the 320 ps limit (rc1-top-b:
+# 277 ps at TT); sizing its driver up to BUFx24 left it at 345 ps. Every
+# register sits behind the trunk, so the repeater delays them all alike.
+set repeaters {}
+if {[info exists eco_clock_repeater_um] && $eco_clock_repeater_um > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-    route_incremental $reroute_nets
-    set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
-    puts "eco: [llength $trim] clock buffers taken out, [llength $trim_nets] clock nets and\
-      [llength $reroute_nets] marker nets routed again, [count_markers $marker_report] router markers left"
-    set reroute_nets {}
-    set plan_db [file rootname $::env(OUTPUT_DB)]_trimmed.odb
-    write_db $plan_db
-    read_extracted $plan_db
-    report_worst "after the port clock trim"
+    set driver [port_trim_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x1 y1
+    lassign [[$load getInst] getLocation] x2 y2
+    set span [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+    if {$span > $eco_clock_repeater_um} {
+      lappend repeaters [list $net $driver $load $span]
+    }
+  }
+}
+
+if {[llength $trim] > 0 || [llength $repeaters] > 0} {
+  global_route -start_incremental
+  set clock_nets {}
+  set repeater_cells {}
+  foreach entry $repeaters {
+    lassign $entry net driver load span
+    lassign [[$driver getInst] getLocation] x1 y1
+    lassign [[$load getInst] getLocation] x2 y2
+    set master [[[$driver getInst] getMaster] getName]
+    set index [llength $repeater_cells]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master \
+      -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+      -buffer_name eco_clock_repeater_$index -net_name eco_clock_repeater_net_$index]]
+    set new_net [[$buffer findITerm Y] getNet]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    lappend repeater_cells $buffer
+    lappend clock_nets [$net getName] [$new_net getName]
+    puts [format "eco: %s (%s) drives %s over %.1f um: repeater %s" [$net getName] $master \
+      [[$load getInst] getName] $span [$buffer getName]]
+  }
+  if {[llength $repeater_cells] > 0} {
+    legalize_only $repeater_cells
+  }
+  foreach inst $trim {
+    lappend clock_nets [[port_trim_remove $inst] getName]
+  }
+  route_incremental [concat $reroute_nets $clock_nets]
+  set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
+  puts "eco: [llength $trim] clock buffers taken out, [llength $repeater_cells] clock repeaters,\
+    [llength $clock_nets] clock nets and [llength $reroute_nets] marker nets routed again,\
+    [count_markers $marker_report] router markers left"
+  set reroute_nets {}
+  set plan_db [file rootname $::env(OUTPUT_DB)]_trimmed.odb
+  write_db $plan_db
+  read_extracted $plan_db
+  report_worst "after the clock trim and repeaters"
+  if {[llength $trim] > 0} {
     port_trim_plan 0
   }
 }
@@ -861,17 +944,7 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
       incr slew_index
     }
     puts "eco: [llength $changed] cells sized or added for pins over their slew limit on [dict size $far_loads] nets"
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
-    }
+    legalize_only $changed
     set slew_nets {}
     foreach inst $changed {
       foreach iterm [$inst getITerms] {

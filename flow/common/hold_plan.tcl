@@ -21,6 +21,14 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
 }
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
+# Parasitics before the constraints, as sign-off reads them, so that each
+# port budget's reference register is chosen on the annotated clock
+# arrivals, and again after them, since a load that the SDC sets is timed
+# wrongly until the SPEF is read again. With the SDC first, the plan of
+# revision B's top (run rc1-top-b2) saw the AXI address inputs' hold in
+# shift mode at FF with more than 10 ps to spare, and sign-off read -3.8 ps
+# on 10 endpoints.
+read_spef $::env(SPEF)
 read_sdc [dict get $mode_sdc $mode]
 read_spef $::env(SPEF)
 

@@ -93,6 +93,10 @@ set eco_clock_pin_slew_ps 60.0
 # the ECO takes delay out of such branches (flow/common/port_clock_trim.tcl).
 # A layout whose port registers are within the bound is left unchanged.
 set eco_port_clock_trim 1
+# The clock trunk's first net runs 205 um from the port's buffer to the
+# strip's centre and read 345 ps of slew at its end after revision B's ECO
+# route (run rc1-top-b2) against 320 ps: the ECO halves such nets.
+set eco_clock_repeater_um 150
 
 
 # routing
