@@ -394,6 +394,80 @@ late branches after routing, for example by removing delay buffers from
 such a chain in the ECO while hold allows, and it was not made in this
 session.
 
+Revision B's top: clock trim in the ECO (rc1-top-b3)
+----------------------------------------------------
+
+rc1-top-b3 is rc1-top-b2's detailed route taken through the ECO of
+commit 6052f9e, which adds the port clock trim
+(``flow/common/port_clock_trim.tcl``), then fill, final database and
+sign-off's layout and timing checks. The port registers were read the
+way sign-off reads them: each register's clock arrival midway between
+early and late, against the mean of all 7,009 registers of ``clk``
+(683.1 ps at SS and 458.1 ps at FF on the detailed route's extraction),
+for the 1,648 registers that sign-off lists on port paths in func mode.
+The earlier table above took the mean of the port registers and their
+late arrival, so its figures differ from these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers of ``clk``, func mode
+     - detailed route (rc1-top-b2)
+     - after the ECO (rc1-top-b3)
+   * - earliest, SS
+     - -41.0 ps
+     - -41.7 ps
+   * - latest, SS
+     - +90.0 ps (``req_in_ready``)
+     - +23.2 ps (``req_in_ready``)
+   * - latest, FF
+     - +58.8 ps
+     - +20.5 ps
+   * - more than 47.2 ps from the mean, SS
+     - 24
+     - 0
+
+The 21 late registers of region 1 sit behind the register tree's
+``clkbuf_regs_2`` and the tree stage's ``delaybuf_20`` and ``delaybuf_21``,
+each with one load, which feed 96 registers; three more registers of the
+completion input stage stood 47.5 ps late behind far-tap ``BUFx4`` cells.
+The trim took out seven buffers: those three in region 1 (about 70 ps at
+SS and 41 ps at FF), the three far-tap buffers (35 ps at SS each) and
+region 2's ``delaybuf_19`` in front of 154 registers (27 ps). A first
+plan that chose the buffer leaving the port registers nearest the mean
+moved region 1's whole tree, 1,560 registers, by 39 ps; the plan now
+takes the buffer with the fewest registers behind it. On rc1-top-a's
+detailed route the worst port register is 37.5 ps from the mean (79% of
+the bound) and the plan takes out nothing.
+
+The trim's incremental route took a few minutes and left no marker. The
+ECO then ran as before (setup -40.6 ps to +5.7 ps by Vt swaps, 185 hold
+endpoints, one restart on DRT-1231 at a request queue register's D pin,
+6,649 s in all), and ended at +5.5 ps of setup in its own timing.
+
+Sign-off ran with ``--record --only`` on the layout and timing checks
+(17 checks, 6 threads). 15 passed, clocks among them: port skew 41.7 ps at
+SS, 29.9 ps at TT and 22.5 ps at FF against 47.2 ps, none of 1,648 port
+registers over, clock pin slew 48.3 ps at TT. Two failed:
+
+- electrical: ``clock_trunk_0/A`` read 345.5 ps of slew at SS, 343.4 ps
+  at TT and 344.2 ps at FF against 320 ps (rc1-top-b: 276.6 ps at TT). The
+  trunk's first net runs 213 um from the clock port's buffer to the
+  strip's centre; the ECO's slew step had sized its driver from BUFx16f to
+  BUFx24, which left it there.
+- slack: hold in shift mode at FF, -3.8 ps from ``s_axi_awaddr[3]`` to
+  ``u_regs.u_slave.request_address[1]``, 10 of 14,965 endpoints by 10.3 ps
+  in all. The ECO's hold plans read the SDC before the parasitics, so they
+  saw these paths with more than 10 ps to spare.
+
+Setup passed at +5.5 ps, 57,659 cells, wire 442,420 um, 277.7 mW. The
+own checks on it gave strip utilization 38.3% (pending) and top register
+skew 344.1 ps at SS (pending); the others were stopped when the cause of
+the two failures was found. The ECO now reads the parasitics first in its
+hold plans and puts a repeater halfway on a clock net with one load more
+than 150 um from its driver (commit 2532f20), and ran again as
+rc1-top-b4.
+
 Own checks on rc1-top-a
 -----------------------
 
