@@ -21,22 +21,65 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
 }
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
+
+# Clock gates held open
+# A clock gate whose SE is held at 1, as the shift mode holds it, passes no
+# rising edge in OpenSTA, so the registers behind it went untimed here
+# while sign-off times them: in revision B's top (run rc1-top-b3) sign-off
+# read -3.8 ps of hold in shift mode at FF from the AXI address inputs to
+# the AXI slave's registers, behind the AXI clock gate, which this plan
+# never listed. Every gate's SE pin is set to 0 before the constraints are
+# read, so that those registers are timed, and count in the mean register
+# arrival that the port budgets' reference register is chosen by (set
+# after the constraints, the gates passed the edge, but the reference
+# register stood 15.4 ps later than sign-off's and the path read +11.6 ps).
+# The gate's clock arc is the same. An enable check of a gate whose SE
+# driver is at 1 is left out of the plan, since an open gate does not look
+# at its enable.
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    set se [$inst findITerm SE]
+    if {$se ne "NULL" && [$se getNet] ne "NULL"} {
+      lappend gate_enables [$inst getName]
+    }
+  }
+}
+if {[llength $gate_enables] > 0} {
+  set_case_analysis 0 [get_pins [lmap name $gate_enables {string cat $name /SE}]]
+}
+
 # Parasitics before the constraints, as sign-off reads them, so that each
 # port budget's reference register is chosen on the annotated clock
-# arrivals, and again after them, since a load that the SDC sets is timed
-# wrongly until the SPEF is read again. With the SDC first, the plan of
-# revision B's top (run rc1-top-b2) saw the AXI address inputs' hold in
-# shift mode at FF with more than 10 ps to spare, and sign-off read -3.8 ps
-# on 10 endpoints.
+# arrivals (the final report of run rc1-top-b read -40.3 ps of hold at an
+# output against a reference chosen before the SPEF, and +27.9 ps after
+# it), and again after them, since a load that the SDC sets is timed
+# wrongly until the SPEF is read again.
 read_spef $::env(SPEF)
 read_sdc [dict get $mode_sdc $mode]
 read_spef $::env(SPEF)
+
+set opened_enables [dict create]
+foreach name $gate_enables {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/SE]] -filter "direction == output"]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name/SE]]]
+  }
+  if {$driver ne "" && [sta::pin_sim_logic_value [lindex $driver 0]] eq "1"} {
+    dict set opened_enables [get_full_name [get_pins $name/ENA]] 1
+  }
+}
+puts "hold plan: $mode mode, $corner corner: [dict size $opened_enables] of [llength $gate_enables] clock gates held open by SE"
 
 set plan [open $::env(PLAN_OUT) w]
 set count 0
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
     -endpoint_path_count 1] {
-  puts $plan [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[dict exists $opened_enables $endpoint]} {
+    continue
+  }
+  puts $plan [format "%s %.2f" $endpoint [get_property $path slack]]
   incr count
 }
 close $plan
