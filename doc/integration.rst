@@ -217,11 +217,12 @@ ready for the following.
 The timing and power figures above are revision A's. Revision B's slice
 (run rc1-slice-b) draws 63.1 mW at the workload's activity against
 revision A's 62.2 mW, with a static drop of 0.497% in sign-off. Revision
-B's top has not been signed off. Its first build (run rc1-top-b) has
-setup +5.2 ps and hold +4.8 ps at FF and passes sign-off's timing, power
-and IR checks, but misses the port skew bound (82.4 ps against 47.2 ps at
-SS), so the port budgets below hold for revision A only until revision B's
-top is signed off.
+B's top has not been signed off. Its latest build (run rc1-top-b4) passes
+sign-off's layout and timing checks in a run with ``--only``: setup
++6.7 ps at SS, hold +4.4 ps at FF, port skew 45.7 ps against 47.2 ps at SS,
+277.7 mW. Sign-off's IR, DRC and LVS checks have not been run on it, so
+the port budgets below hold for revision A, and for revision B only as far
+as those runs go.
 
 Registers by revision
 ---------------------
@@ -465,8 +466,10 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
   in each slice (run pass-slice-19).
 * The project's own shift-mode timing, flat and at each level, leaves the
   registers behind clock gates untimed, because OpenSTA passes no rising
-  edge through a gate whose SE is held at 1. Sign-off times them. A shift
-  analysis with the handed-off shift SDC in OpenSTA has the same gap.
+  edge through a gate whose SE is held at 1. Sign-off times them, and so
+  do the ECO's hold plans, which set each gate's SE to 0 before reading
+  the constraints. A shift analysis with the handed-off shift SDC in
+  OpenSTA has the same gap unless it does the same.
 * The free-row search gives fewer than one ID a cycle from a single bank:
   at most 16 IDs in 17 cycles. When every free row lies in one bank of one
   slice, ``req_in_ready`` can fall for want of a tag after about 30
@@ -484,10 +487,13 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
 * Revision B's slice of run rc1-slice-b passes sign-off with the release
   bars (setup +5.4 ps, hold +1.1 ps at FF, IR 0.497% against 0.5%), and
   its floorplan matches revision A's. Revision B's top has not been
-  signed off: its first build (run rc1-top-b) failed sign-off's routing
-  check on 8 markers against the slice abstract and its port skew bound
-  (82.4 ps at SS). The build on the corrected abstract and repair (run
-  rc1-top-b2) routed with no marker, but after its detailed route 56 of
-  its 1,908 port registers still stood more than 47.2 ps from their mean
-  (``req_in_ready`` 105.8 ps late), and it had not reached sign-off. The top's sign-off, its floorplan comparison against revision
-  A and its hand-off views are open (README).
+  signed off: its latest build (run rc1-top-b4) passes sign-off's layout,
+  timing and function checks in runs with ``--only``, but sign-off's grid,
+  IR, DRC and LVS checks and a whole run have not been run on it, its
+  hand-off views have not been built, and the project's floorplan
+  comparison finds its top's power grid pieces above the slices and four
+  pin shapes different from revision A's (README). Its ECO took delay out
+  of late clock branches (region 1's register tree and three far-tap
+  buffers of the completion input stage, and region 2's delay buffer) and
+  put a repeater on the trunk's first net, so its clock arrivals differ
+  from revision A's top.

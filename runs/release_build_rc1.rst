@@ -457,16 +457,100 @@ registers over, clock pin slew 48.3 ps at TT. Two failed:
   BUFx24, which left it there.
 - slack: hold in shift mode at FF, -3.8 ps from ``s_axi_awaddr[3]`` to
   ``u_regs.u_slave.request_address[1]``, 10 of 14,965 endpoints by 10.3 ps
-  in all. The ECO's hold plans read the SDC before the parasitics, so they
-  saw these paths with more than 10 ps to spare.
+  in all. The capturing registers sit behind the AXI clock gate, whose SE
+  the shift mode holds at 1, and OpenSTA passes no rising edge through
+  such a gate, so the ECO's hold plans never timed them; sign-off does.
+  Timed with the gate open, and with the port budgets' reference register
+  chosen among all registers, the plan reads +0.2 ps there.
 
 Setup passed at +5.5 ps, 57,659 cells, wire 442,420 um, 277.7 mW. The
 own checks on it gave strip utilization 38.3% (pending) and top register
 skew 344.1 ps at SS (pending); the others were stopped when the cause of
-the two failures was found. The ECO now reads the parasitics first in its
-hold plans and puts a repeater halfway on a clock net with one load more
-than 150 um from its driver (commit 2532f20), and ran again as
-rc1-top-b4.
+the two failures was found. The ECO now puts a repeater halfway on a
+clock net with one load more than 150 um from its driver, and its hold
+plans read the parasitics before the constraints (commit 2532f20) and set
+every clock gate's SE to 0 before the constraints, so that the registers
+behind gates that a mode holds open are timed (commit 98c241b). A first
+run with commit 2532f20 alone was stopped in its hold route when the
+plans were found still not to list the AXI endpoints; the ECO then ran
+again as rc1-top-b4.
+
+Revision B's top: the ECO of commit 98c241b (rc1-top-b4)
+--------------------------------------------------------
+
+rc1-top-b4 is rc1-top-b2's detailed route taken through the ECO of
+commit 98c241b in the same tree. The checksums of the ECO's scripts were
+set to the new files there without rerunning revision B's slice, whose
+database stays rc1-slice-b's (ECO of commit 75fc7cb). The trim took out
+the same seven buffers, and a repeater (BUFx16f) went halfway on the
+trunk's first net (213.4 um); both were routed in one incremental route
+with no marker. After it the worst port register stood -28.6 ps from the
+mean at SS (61% of the bound). The hold plans timed the 257 clock gates
+that shift mode holds open and listed 21 endpoints under their 10 ps
+margin in shift mode at FF (the AXI ones among them), against none
+before. 192 hold endpoints got 201 buffers, 6 cells went in for clock
+pin slew, and 86 endpoints that the ECO's route left short of hold got
+164 more buffers. The stage restarted once on DRT-1231 at the same
+request queue D pin as rc1-top-b3 and took 7,004 s. It ended at +6.7 ps of
+setup in its own timing.
+
+Sign-off ran twice with ``--only`` (runs/signoff_mazama_pxt_b.txt):
+
+- the 8 function checks on revision B's RTL and bench (lock, design,
+  bench, coverage, mutants, gatesim, rtl, crossings, 6 threads): all pass;
+  mutants 27 of 30 and 19 of 20 of the control set, lines 99.88% and
+  branches 99.68% (one line and one branch of ``pxt_quota.sv`` not
+  reached), bench 100% of requests and completions accepted in the
+  workload run;
+- the 17 layout and timing checks on rc1-top-b4's final database with
+  ``--record`` (8 threads): all pass. Setup +6.7 ps at SS, hold +4.4 ps at
+  FF in both modes, output hold +37.0 ps at FF, no slew or capacitance
+  violation (the trunk input no longer the worst), routing clean, port
+  skew 45.7 ps at SS, 39.4 ps at TT and 34.9 ps at FF against 47.2 ps, clock
+  pin slew 48.9 ps at TT, 57,692 cells, 277.7 mW, frozen outline, pins and
+  pin order.
+
+The latest port register is ``u_cpl_path.u_input.q[80]``, one of the three
+whose far-tap buffer the trim took out: its clock pin then read over the
+ECO's 60 ps bound at SS, and the slew step put a buffer back in front of
+it. The trim does not yet know the slew step's bound, so the margin there
+is 1.5 ps.
+
+Checks not run on rc1-top-b4: sign-off's grid, antenna, ir, drc, lvs,
+rebuilt, goals and faults, and a whole run, which the session's time did
+not allow (a top run takes about 45 minutes at 8 threads, drc the longest
+part); its hand-off views; the own IR and scan shift checks. The own
+checks that ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rc1-top-b4
+   * - flat timing, func, SS
+     - setup +5.43 ps inside the slices, +3.88 ps between top and slices,
+       +6.69 ps top only
+   * - flat timing, func, FF
+     - hold +4.35 ps inside the slices, +24.91 ps between, +4.45 ps top
+       only; shift mode met at SS and FF
+   * - scan enable
+     - 21,738 pins constant in each mode (slices included)
+   * - clock report
+     - top register skew 350.3 ps at SS against 80 ps (pending); flat
+       report fails the same way
+   * - targets
+     - strip 38.3% against 40% to 60% (pending); SLVT 10.3%; outline,
+       channels and layers pass
+   * - floorplan comparison against rc1-top-a
+     - FLOORPLAN DIFFER, 9 items (runs/floorplan_compare_rev_b_top.txt):
+       the M6 power stripes' pieces along y = 157.35 um just above the
+       slices and their V6 vias, the M7 stripes and V7 vias, for VDD and
+       VSS, and 1,692 pin shapes against 1,696; macros, blockages, halos
+       and slice instances match, and sign-off's frozen check passes on
+       outline, pins and pin order. The cause was not read; both tops ran
+       the same floorplan and grid scripts (no change to them between
+       commits 75fc7cb and 435093d), so the abstract of revision B's
+       slice, which the grid is cut around, is the first suspect.
 
 Own checks on rc1-top-a
 -----------------------
@@ -514,14 +598,22 @@ signoff`` has not yet run to its end in one go. Its new sign-off step was
 run once on its own, ``make signoff-slice-run`` on rc1-slice-a: a release
 run, SIGNOFF PASS with 29 checks in 35 minutes at 4 threads, and its exit
 status written as the step expects. Its own checks ran on
-rc1-top-a afterwards (above); none ran on revision B's top.
+rc1-top-a afterwards (above), and on rc1-top-b4 all but the IR and scan
+shift checks (the IR check, which first simulates the slice's workload
+again for its activity, had not finished when these records were written).
 
-The ECO's hold plans and its own timing read the SDC before the
-parasitics, so the reference register of each port budget is chosen on
-unannotated clock arrivals there. Its figures for ports (232 ports under
-the margin in rc1-top-b) are wrong by up to 68 ps, and its setup swaps on
-port paths are steered by them. It never buffers a port. Changing the
-order would change rc1-top-a's ECO, and was not done.
+The ECO's own timing reads the SDC before the parasitics, so the
+reference register of each port budget is chosen on unannotated clock
+arrivals there, and its setup swaps on port paths are steered by figures
+that are off by up to 68 ps (232 ports under the margin in rc1-top-b). Its
+hold plans read the parasitics first from commit 2532f20 on, and time the
+registers behind clock gates that a mode holds open from commit 98c241b
+on; still, on rc1-top-b3 the plan's reference register for the shift
+mode stood 4 ps from sign-off's. The ECO never buffers a port. rc1-top-a,
+rc1-slice-a and rc1-slice-b were built with the ECO of commit 75fc7cb
+(rc1-top-a's of e1662de); a new build of them at a later commit runs the
+changed hold plans (in both slices too) and, at revision A's top, the
+trunk repeater, and has not been run.
 
 The ECO's second hold pass reroutes nets after the slew step, and no step
 checks clock pins again: rc1-top-a's largest clock pin slew is 118.3 ps at

@@ -15,6 +15,22 @@ mazama_pxt,setup_slack_ns,0.007799
 mazama_pxt,synth_cells,42012
 mazama_pxt,timed_endpoints,28610
 mazama_pxt,wire_length_um,405071
+mazama_pxt-b,bench_cpl_accept_pct,100
+mazama_pxt-b,bench_cycles,11166
+mazama_pxt-b,bench_req_accept_pct,100
+mazama_pxt-b,cell_area_um2,7642
+mazama_pxt-b,core_area_um2,84856.6
+mazama_pxt-b,die_area_um2,84856.6
+mazama_pxt-b,excepted_endpoints,24
+mazama_pxt-b,exceptions,12
+mazama_pxt-b,hold_slack_ns,0.004449
+mazama_pxt-b,max_delays_ns,0.943
+mazama_pxt-b,period_ns,0.943
+mazama_pxt-b,power_mw,277.696
+mazama_pxt-b,setup_slack_ns,0.006689
+mazama_pxt-b,synth_cells,43561
+mazama_pxt-b,timed_endpoints,30596
+mazama_pxt-b,wire_length_um,442501
 pxt_slice,bench_cpl_accept_pct,100
 pxt_slice,bench_cycles,11138
 pxt_slice,bench_req_accept_pct,100

@@ -28,17 +28,21 @@ pass apart from the clock skew and strip utilization targets, which stay
 pending.
 **Revision B's slice is signed off** (rc1-slice-b, SIGNOFF PASS with the
 release bars, 30 checks, its outline and pins frozen to revision A's and its
-floorplan matching revision A's); **revision B's top is not**. Its first
-build (rc1-top-b) reached GDS with setup +5.2 ps and hold +4.8 ps at FF,
-and sign-off's layout and timing checks on it passed but for two: routing
-(8 end-of-line markers against the slice abstract at `free_id[9]`) and
-clocks (port skew 82.4 ps against 47.2 ps at SS, after the global route's
-repair had moved clock buffers to SLVT). The second build on the fixed
-flow (rc1-top-b2, commits 4f6de28 and 435093d) met setup after global
-route (+5.2 ps, hold +10.0 ps at FF) and left no marker after detailed
-route, but its port registers still spread too far (56 of 1,908 more than
-47.2 ps from their mean, `req_in_ready` 105.8 ps late behind a chain of
-tree-stage delay buffers), and it had not reached sign-off at this commit.
+floorplan matching revision A's); **revision B's top is not signed off
+yet**. Its latest build, rc1-top-b4 (rc1-top-b2's detailed route through
+the ECO of commit 98c241b), passes every sign-off check that has been run
+on it: the 17 layout and timing checks (setup +6.7 ps, hold +4.4 ps at FF,
+port skew 45.7 ps against 47.2 ps, routing and electrical clean) and the 8
+function checks on its RTL and bench, each in a run with `--only`
+(runs/signoff_mazama_pxt_b.txt). Sign-off's grid, antenna, IR, DRC, LVS,
+rebuilt, goals and faults checks and a whole run have not been run on it,
+and the own floorplan comparison of its top against revision A's reads
+FLOORPLAN DIFFER on power grid pieces above the slices and 4 pin shapes
+(pending). Earlier builds failed on the slice abstract's wire ends
+(rc1-top-b), on port registers late behind the tree stage's delay
+buffers (rc1-top-b2, fixed by the ECO's port clock trim), and on the
+trunk's slew and AXI hold in shift mode (rc1-top-b3, fixed by a trunk
+repeater and hold plans that time registers behind open clock gates).
 Release 1.0 is therefore not recorded. Each miss stands in signoff/pending
 or in the list below with its figure (runs/release_build_rc1.rst).
 
@@ -48,48 +52,48 @@ Revision A's figures come from the signed-off runs pass-slice-19 and
 pass-top-18 (RTL of commit 0a0dc88, the ECO of commit c9301d9, sign-off
 and own checks from a checkout of commit 4ef4747) and from the release
 build rc1 (commit 75fc7cb, the top's ECO of commit e1662de, own checks
-with the scripts as they stand at this commit); revision B's from rc1,
-rc1-top-b2 and earlier runs where named. Sign-off's records are runs/signoff.csv,
-runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
-runs/signoff_mazama_pxt.txt and runs/signoff_mazama_pxt_rc1.txt. CI ran
-`.ci/run` on a clean checkout of commit 45929e0 and passed in 1,930 s,
-and a clean clone of commit 2771cc5 ran it on this machine with 10 passed
-and 0 failed (beside no layout run); the commits after 2771cc5 change
-records and documents only.
+with the scripts as they stand at this commit); revision B's from rc1
+and earlier runs where named, and revision B's top from rc1-top-b4 (the
+ECO of commit 98c241b on rc1-top-b2's detailed route). Sign-off's records are
+runs/signoff.csv, runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
+runs/signoff_mazama_pxt.txt, runs/signoff_mazama_pxt_rc1.txt and
+runs/signoff_mazama_pxt_b.txt. CI ran `.ci/run` on a clean checkout of
+commit af45dae and passed in 2,266 s; the commits after it change the
+ECO stage (which CI does not run), records and documents.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
 | clock, slice | 0.943 ns at SS, 0.63 V, 100 C | +5.1 ps worst setup, every mode and corner | +5.4 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
 | hold, slice | at SS, TT and FF, both modes | +5.5 ps | +1.1 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
-| clock, top | as above | +7.8 ps worst setup, every mode and corner (rc1-top-a +5.2 ps) | rc1-top-b +5.2 ps; sign-off slack passes | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b |
-| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF); rc1-top-a +4.8 ps | rc1-top-b +4.8 ps (FF) | sign-off slack, pass-top-18, rc1-top-a; final report, rc1-top-b |
-| flat timing across the levels | as above | rc1-top-a: setup at SS +5.2 ps inside the slices, +2.9 ps between top and slices, +5.2 ps top only; hold at FF +8.7, +26.0 and +4.8 ps; shift mode met | not run | flat-timing, rc1-top-a |
+| clock, top | as above | +7.8 ps worst setup, every mode and corner (rc1-top-a +5.2 ps) | rc1-top-b4 +6.7 ps, every mode and corner | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b4 (--only) |
+| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF); rc1-top-a +4.8 ps | rc1-top-b4 +4.4 ps (FF, both modes) | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b4 (--only) |
+| flat timing across the levels | as above | rc1-top-a: setup at SS +5.2 ps inside the slices, +2.9 ps between top and slices, +5.2 ps top only; hold at FF +8.7, +26.0 and +4.8 ps; shift mode met | rc1-top-b4: setup at SS +5.43, +3.88 and +6.69 ps; hold at FF +4.35, +24.91 and +4.45 ps; shift mode met | flat-timing, rc1-top-a, rc1-top-b4 |
 | clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | 92.7 ps (300.6 to 393.4 ps); sign-off's skew figure 86.0 ps | clock-report-slice, pass-slice-19, rc1-slice-b; sign-off, rc1 |
-| clock skew, top registers | at most 80 ps at SS | 335.6 ps (420.0 to 755.6 ps, mean 685.0 ps; the core reset synchronizer's output register is set 250 ps early by design) | final report of rc1-top-b: 419.0 ps | clock-report-top, rc1-top-a |
+| clock skew, top registers | at most 80 ps at SS | 335.6 ps (420.0 to 755.6 ps, mean 685.0 ps; the core reset synchronizer's output register is set 250 ps early by design) | 350.3 ps (rc1-top-b4) | clock-report-top, rc1-top-a, rc1-top-b4 |
 | clock pin slew | 60 ps at TT | slice 44.0 ps, top passes | slice 39.8 ps | sign-off clocks, rc1-slice-a, rc1-slice-b, pass-top-18 |
-| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 82.4 ps at SS in rc1-top-b (fails); rc1-top-b2 after detailed route: 56 registers over, the latest 105.8 ps after the mean (own reading) | sign-off clocks; runs/release_build_rc1.rst |
+| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 45.7 ps at SS, 39.4 ps at TT, 34.9 ps at FF in rc1-top-b4 (82.4 ps in rc1-top-b; 90.0 ps after rc1-top-b2's detailed route before the ECO's trim) | sign-off clocks; runs/release_build_rc1.rst |
 | hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | slice 101 hold and skew buffers in the ECO | final reports, ECO logs |
-| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 26 of 30 and 19 of 20 (signoff --only mutants, before the bench's SRC_HOME step) | sign-off runs |
-| coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 27 of 30 and 19 of 20 (--only on the function checks, rc1-top-b4's tree) | sign-off runs |
+| coverage | 90% of lines and branches | 100% at both levels | slice 100%; top 99.88% of lines and 99.68% of branches (one line and branch of the quota not reached) | sign-off runs |
 | throughput, requests | at least 95% of cycles | 100% | 100% | bench run test=workload |
 | throughput, completions | at least 95% of cycles | 100% | 100%; 95.01% while a failed domain drains | bench runs test=workload, test=timeout_drain |
 | request latency | at most 8 cycles | 3, and 4 after a stall | as A | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | as A | every bench run |
 | SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | slice 12.1% (pass-slice-b4) | final reports |
 | slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 55.5% routed (28,466 cells, 4,266.9 um2, +6.6% over A) in the same outline; the own check's band (46% to 54%) is revision A's and fails it | final report, pass-slice-19; targets-slice, rc1-slice-b |
-| top utilization | 40% to 60% of the strip | 35.9% of the strip in rc1-top-a (fails) | not run | targets-top, rc1-top-a |
+| top utilization | 40% to 60% of the strip | 35.9% of the strip in rc1-top-a (fails) | 38.3% in rc1-top-b4 (fails) | targets-top, rc1-top-a, rc1-top-b4 |
 | die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | same outlines, held by sign-off's frozen check | sign-off goals and frozen |
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
 | channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
 | static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497%; own analysis 0.337% VDD, 0.495% VSS | sign-off ir, rc1; ir-slice, pass-slice-19, rc1-slice-b |
-| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b) | sign-off ir; ir-top, rc1-top-a |
+| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b); not run on rc1-top-b4 | sign-off ir; ir-top, rc1-top-a |
 | static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | not run | ir-slice and ir-top added |
-| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | slice 3,596 pins (rc1-slice-b); top not run | scan-enable-slice, scan-enable-top |
+| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | slice 3,596 pins (rc1-slice-b); top 21,738 pins (rc1-top-b4) | scan-enable-slice, scan-enable-top |
 | scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | slice 3,388 flops (rc1-slice-b); top not run | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b: 8 router markers at the slice pins, DRC and LVS not run; rc1-top-b2 on the corrected abstract: no marker after detailed route | sign-off runs, detailed route |
+| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b4: routing check clean, DRC and LVS not run (rc1-top-b: 8 router markers at the slice pins) | sign-off runs |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
-| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b against rc1-top-a), own comparison not run | floorplan comparison, sign-off frozen |
-| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off (rc1-top-b: routing and clocks fail in a run of the layout checks) | runs/signoff_*.txt, runs/release_build_rc1.rst |
+| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b4 against rc1-top-a), own comparison FLOORPLAN DIFFER on 9 items, grid pieces above the slices and 4 pin shapes (pending) | floorplan comparison, sign-off frozen; runs/floorplan_compare_rev_b_*.txt |
+| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off: rc1-top-b4 passes the 17 layout and timing checks and the 8 function checks in runs with --only; grid, antenna, IR, DRC, LVS and a whole run not run | runs/signoff_*.txt, runs/release_build_rc1.rst |
 
 `make -j4 signoff NUM_CORES=8` builds both revisions side by side at 8
 threads a layout run. Each level is signed off once, with the release bars;
@@ -102,8 +106,9 @@ ECO that ran again 50 minutes) and revision B's top about 3 hours 50
 minutes (a global route of 103 minutes and an ECO of 110 minutes in two
 sessions); the slices' sign-off runs took 29 and 39 minutes at 4 threads
 and the top's 45 minutes at 8. From these stage times the whole of it
-should end in about 6 hours, bound by revision B's top. It has not yet
-run to its end in one go (runs/release_build_rc1.rst).
+should end in about 6 hours, bound by revision B's top, whose ECO with the
+clock trim and repeater took 117 minutes in rc1-top-b4 (one restart). It
+has not yet run to its end in one go (runs/release_build_rc1.rst).
 
 ## Status
 
@@ -141,7 +146,11 @@ Closed:
   second hold pass on its own route, slew repair with driver sizing and a
   clock pin bound per level, and a restart in a new session that leaves
   alone a pin that the router finds without an access point and routes its
-  cell's nets again
+  cell's nets again; at the top it also takes single-load buffers out of
+  late clock branches where a port register is over sign-off's port skew
+  bound, and halves a clock net of one load that runs more than 150 um;
+  its hold plans read the parasitics before the constraints and time the
+  registers behind clock gates that a mode holds open
 - clock trees built from the floorplan: gates clustered like registers,
   gates of more than 16 registers split in the slice, fed pins measured and
   corrected, and at the top regional trees from the slices' trunk with
@@ -165,31 +174,38 @@ Closed:
   PASS with the release bars in 35 minutes at 4 threads)
 
 Open (signoff/pending and below):
-- revision B's top: rc1-top-b reached GDS (58,123 cells, setup +5.2 ps,
-  hold +4.8 ps at FF), and in a sign-off run of its layout and timing
-  checks routing failed on 8 end-of-line markers against the slice
-  abstract at `free_id[9]` and clocks on port skew (82.4 ps against 47.2
-  ps at SS). The abstract and the global route's repair are fixed (commits
-  4f6de28 and 435093d); rc1-top-b2, built on them, has no marker after
-  detailed route and meets setup at global route, but its port registers
-  still spread over the bound (56 of 1,908, `req_in_ready` 105.8 ps late
-  behind region 1's seven tree-stage delay buffers), and no flow step yet
-  takes delay out of a late branch after routing. Its whole sign-off, own
-  checks, floorplan comparison and hand-off views are open, and its global
-  route still needs 5% of M4 and M6 kept back beside the completion
-  table's SRAM
+- revision B's top: rc1-top-b4 passes sign-off's 17 layout and timing
+  checks and 8 function checks in runs with `--only`; its grid, antenna,
+  IR, DRC, LVS, rebuilt, goals and faults checks, a whole sign-off run, its
+  hand-off views and the own IR and scan shift checks have not been run.
+  Its own floorplan comparison against revision A's top reads FLOORPLAN
+  DIFFER on 9 items (M6 and M7 grid pieces and V6 and V7 vias along
+  y = 157.35 um above the slices, and 1,692 pin shapes against 1,696),
+  cause not read. Its port skew margin is 1.5 ps at SS: the ECO's slew step
+  put a buffer back in front of a register whose far-tap buffer the trim
+  had taken out. It rests on rc1-slice-b (ECO of commit 75fc7cb) and on
+  rc1-top-b2's tree and routes (commit 435093d), and its global route
+  still needs 5% of M4 and M6 kept back beside the completion table's SRAM
 - revision B's slice utilization: 55.5% routed, over the own check's band
   of 46% to 54%, which is revision A's; the requirements give about 54%
 - the release build from a clean clone: `make signoff` has not yet run to
   its end in one go (rc1's release runs were started by hand)
 - release 1.0, which waits for revision B's top
-- the ECO reads the SDC before the parasitics, so its figures for port
-  paths rest on a reference register chosen on unannotated clock arrivals
-  (off by up to 68 ps in rc1-top-b), and it never buffers a port; its
+- the ECO's own session reads the SDC before the parasitics, so its setup
+  swaps on port paths rest on a reference register chosen on unannotated
+  clock arrivals (off by up to 68 ps in rc1-top-b); its hold plans read
+  them in sign-off's order, but their reference register in shift mode
+  stood 4 ps from sign-off's on rc1-top-b3; it never buffers a port; its
   second hold pass reroutes nets after its slew step with no second check
   of clock pins (largest clock pin slew 118.3 ps at SS in rc1-top-a and
   112.5 ps in rc1-top-b, both on clock gates; sign-off's clocks check, at
   TT, passes on rc1-top-a)
+- the ECO changes since release build rc1 (port clock trim, clock
+  repeater, hold plans) would change rc1-slice-a, rc1-slice-b and
+  rc1-top-a in a new build: the hold plans in both slices and revision A's
+  top, and the trunk repeater at revision A's top (its first trunk net is
+  213 um too); the trim plans nothing on rc1-top-a (worst port register
+  79% of the bound). That build has not been run
 - the own clock report's skew targets: slice 119.4 ps against 50 ps (with
   the ECO's delayed clock pins), top 335.6 ps against 80 ps (rc1-top-a,
   one register set 250 ps early by design)
@@ -200,7 +216,9 @@ Open (signoff/pending and below):
 - revision B's slice passes IR by 0.003 points (0.497% against 0.5%)
 - our own shift-mode timing (flat and per level) leaves the registers behind
   clock gates untimed, since a gate whose SE is held at 1 passes no rising
-  edge in OpenSTA; sign-off times them
+  edge in OpenSTA; sign-off times them, and so do the ECO's hold plans
+  from commit 98c241b on (they set each gate's SE to 0 before the
+  constraints)
 - the free-row search gives fewer than one ID a cycle when every free row
   lies in one bank, so req_in_ready can fall for want of a tag then
   (doc/design_review.rst)
