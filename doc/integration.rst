@@ -220,7 +220,9 @@ revision A's 62.2 mW, with a static drop of 0.497% in sign-off. Revision
 B's top has not been signed off. Its latest build (run rc1-top-b4) passes
 sign-off's layout and timing checks in a run with ``--only``: setup
 +6.7 ps at SS, hold +4.4 ps at FF, port skew 45.7 ps against 47.2 ps at SS,
-277.7 mW. Sign-off's IR, DRC and LVS checks have not been run on it, so
+277.7 mW, and its grid, IR (0.678% on VDD, 0.751% on VSS) and LVS checks
+in another; own IR analysis with the bump model 1.498% on VDD and 1.457%
+on VSS. Sign-off's DRC check and a whole run have not been run on it, so
 the port budgets below hold for revision A, and for revision B only as far
 as those runs go.
 
@@ -488,8 +490,8 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
   bars (setup +5.4 ps, hold +1.1 ps at FF, IR 0.497% against 0.5%), and
   its floorplan matches revision A's. Revision B's top has not been
   signed off: its latest build (run rc1-top-b4) passes sign-off's layout,
-  timing and function checks in runs with ``--only``, but sign-off's grid,
-  IR, DRC and LVS checks and a whole run have not been run on it, its
+  timing, grid, IR, LVS and function checks in runs with ``--only``, but
+  sign-off's DRC check and a whole run have not been run on it, its
   hand-off views have not been built, and the project's floorplan
   comparison finds its top's power grid pieces above the slices and four
   pin shapes different from revision A's (README). Its ECO took delay out

@@ -516,11 +516,13 @@ ECO's 60 ps bound at SS, and the slew step put a buffer back in front of
 it. The trim does not yet know the slew step's bound, so the margin there
 is 1.5 ps.
 
-Checks not run on rc1-top-b4: sign-off's grid, antenna, ir, drc, lvs,
-rebuilt, goals and faults, and a whole run, which the session's time did
-not allow (a top run takes about 45 minutes at 8 threads, drc the longest
-part); its hand-off views; the own IR and scan shift checks. The own
-checks that ran:
+A third run with ``--only`` on its GDS (grid, antenna, ir, lvs, 6
+threads) passed grid, LVS and IR (0.678% on VDD and 0.751% on VSS against
+2.5%, ideal supplies on the M9 pins); antenna is not applicable in this
+kit. Not run on rc1-top-b4: sign-off's drc, rebuilt, goals, faults and
+record checks and a whole run, which the session's time did not allow (a
+top run takes about 45 minutes at 8 threads, drc the longest part); its
+hand-off views; the own scan shift check. The own checks that ran:
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +537,9 @@ checks that ran:
        only; shift mode met at SS and FF
    * - scan enable
      - 21,738 pins constant in each mode (slices included)
+   * - IR, top (bump model)
+     - 1.498% on VDD and 1.457% on VSS against 2.5%; with rc1-slice-b's
+       0.337% and 0.495%, 1.84% and 1.95% against 3% per rail
    * - clock report
      - top register skew 350.3 ps at SS against 80 ps (pending); flat
        report fails the same way
@@ -599,8 +604,7 @@ run once on its own, ``make signoff-slice-run`` on rc1-slice-a: a release
 run, SIGNOFF PASS with 29 checks in 35 minutes at 4 threads, and its exit
 status written as the step expects. Its own checks ran on
 rc1-top-a afterwards (above), and on rc1-top-b4 all but the IR and scan
-shift checks (the IR check, which first simulates the slice's workload
-again for its activity, had not finished when these records were written).
+shift check.
 
 The ECO's own timing reads the SDC before the parasitics, so the
 reference register of each port budget is chosen on unannotated clock

@@ -32,9 +32,9 @@ floorplan matching revision A's); **revision B's top is not signed off
 yet**. Its latest build, rc1-top-b4 (rc1-top-b2's detailed route through
 the ECO of commit 98c241b), passes every sign-off check that has been run
 on it: the 17 layout and timing checks (setup +6.7 ps, hold +4.4 ps at FF,
-port skew 45.7 ps against 47.2 ps, routing and electrical clean) and the 8
-function checks on its RTL and bench, each in a run with `--only`
-(runs/signoff_mazama_pxt_b.txt). Sign-off's grid, antenna, IR, DRC, LVS,
+port skew 45.7 ps against 47.2 ps, routing and electrical clean), grid, IR
+and LVS on its GDS, and the 8 function checks on its RTL and bench, each
+in a run with `--only` (runs/signoff_mazama_pxt_b.txt). Sign-off's DRC,
 rebuilt, goals and faults checks and a whole run have not been run on it,
 and the own floorplan comparison of its top against revision A's reads
 FLOORPLAN DIFFER on power grid pieces above the slices and 4 pin shapes
@@ -86,14 +86,14 @@ ECO stage (which CI does not run), records and documents.
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
 | channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
 | static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497%; own analysis 0.337% VDD, 0.495% VSS | sign-off ir, rc1; ir-slice, pass-slice-19, rc1-slice-b |
-| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b); not run on rc1-top-b4 | sign-off ir; ir-top, rc1-top-a |
-| static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | not run | ir-slice and ir-top added |
+| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off 0.678% VDD, 0.751% VSS (rc1-top-b4, --only); own analysis 1.498% VDD, 1.457% VSS | sign-off ir; ir-top, rc1-top-a, rc1-top-b4 |
+| static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | 1.84% VDD, 1.95% VSS (rc1-slice-b and rc1-top-b4) | ir-slice and ir-top added |
 | scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | slice 3,596 pins (rc1-slice-b); top 21,738 pins (rc1-top-b4) | scan-enable-slice, scan-enable-top |
 | scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | slice 3,388 flops (rc1-slice-b); top not run | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b4: routing check clean, DRC and LVS not run (rc1-top-b: 8 router markers at the slice pins) | sign-off runs |
+| routing, DRC, LVS | clean | clean at both levels | slice clean; top rc1-top-b4: routing check and LVS clean, DRC not run (rc1-top-b: 8 router markers at the slice pins) | sign-off runs |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
 | floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b4 against rc1-top-a), own comparison FLOORPLAN DIFFER on 9 items, grid pieces above the slices and 4 pin shapes (pending) | floorplan comparison, sign-off frozen; runs/floorplan_compare_rev_b_*.txt |
-| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off: rc1-top-b4 passes the 17 layout and timing checks and the 8 function checks in runs with --only; grid, antenna, IR, DRC, LVS and a whole run not run | runs/signoff_*.txt, runs/release_build_rc1.rst |
+| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top not signed off: rc1-top-b4 passes the 17 layout and timing checks, grid, IR, LVS and the 8 function checks in runs with --only; DRC and a whole run not run | runs/signoff_*.txt, runs/release_build_rc1.rst |
 
 `make -j4 signoff NUM_CORES=8` builds both revisions side by side at 8
 threads a layout run. Each level is signed off once, with the release bars;
@@ -175,9 +175,9 @@ Closed:
 
 Open (signoff/pending and below):
 - revision B's top: rc1-top-b4 passes sign-off's 17 layout and timing
-  checks and 8 function checks in runs with `--only`; its grid, antenna,
-  IR, DRC, LVS, rebuilt, goals and faults checks, a whole sign-off run, its
-  hand-off views and the own IR and scan shift checks have not been run.
+  checks, grid, IR and LVS, and 8 function checks in runs with `--only`;
+  its DRC, rebuilt, goals and faults checks, a whole sign-off run, its
+  hand-off views and the own scan shift check have not been run.
   Its own floorplan comparison against revision A's top reads FLOORPLAN
   DIFFER on 9 items (M6 and M7 grid pieces and V6 and V7 vias along
   y = 157.35 um above the slices, and 1,692 pin shapes against 1,696),
