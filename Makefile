@@ -287,7 +287,9 @@ TOP_SETTINGS := flow/mazama_pxt/settings.tcl
 TOP_INPUTS := flow/common/open.tcl flow/common/asap7.tcl $(TOP_SETTINGS) \
   constraints/mazama_pxt/func.sdc constraints/mazama_pxt/flow.sdc $(TOP_SLICE_VIEWS)
 
-TOP_ROUTE_INPUTS := flow/mazama_pxt/route_settings.tcl flow/common/route_defaults.tcl flow/common/slack.tcl
+# Revision B's top reads its own routing settings after the shared ones.
+TOP_REV_ROUTE_SETTINGS := $(if $(filter b,$(REV)),flow/mazama_pxt/route_settings_b.tcl)
+TOP_ROUTE_INPUTS := flow/mazama_pxt/route_settings.tcl $(TOP_REV_ROUTE_SETTINGS) flow/common/route_defaults.tcl flow/common/slack.tcl
 
 define top_stage
 $(TOP)/$(1).odb: $(2) $(call sums,$(3) $(4) $(TOP_INPUTS))
@@ -518,7 +520,7 @@ $(SLICE)/reports/targets.txt: $(SLICE)/final.odb $(call sums,scripts/check_targe
 	@mkdir -p $(@D)
 	CHECK_DB=$< SETTINGS=$(SLICE_SETTINGS) $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $@.log
 	mv $@.log $@
-$(TOP)/reports/targets.txt: $(TOP)/final.odb $(call sums,scripts/check_targets.tcl flow/mazama_pxt/route_settings.tcl $(TOP_SETTINGS) $(CHECK_INPUTS))
+$(TOP)/reports/targets.txt: $(TOP)/final.odb $(call sums,scripts/check_targets.tcl flow/mazama_pxt/route_settings.tcl $(TOP_REV_ROUTE_SETTINGS) $(TOP_SETTINGS) $(CHECK_INPUTS))
 	@mkdir -p $(@D)
 	CHECK_DB=$< SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $@.log
 	mv $@.log $@

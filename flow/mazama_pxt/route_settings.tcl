@@ -111,17 +111,9 @@ set block_keepouts [list $slice_master {M1 M2 M3 M4 M5 M6} 1.0]
 # registers of slices 2 and 3, while the layers were 26% and 20% used. The
 # two horizontal layers keep 15% of their tracks back instead of 25%.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25}
-# Revision B's retire queue (285 registers and its gated clock tree) is
-# placed against the west side of the completion table's SRAM, whose 42 um
-# wall leaves east-west traffic over slice 2's strip to M6 above it and to
-# the rows beside it. Its first global route (run rc1-top-b) ended after 50
-# congestion iterations with 896 edges over by one or two tracks, 623 on
-# M6 and 169 on M4, all within x = 270 to 290 um and y = 150 to 206 um,
-# while M6 was 18% used over the whole die. Its horizontal layers keep 5%
-# of their tracks back there. The stages get REV from the Makefile.
-if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
-  set route_adjustments {M2 0.3 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
-}
+# Revision B's own routing settings are in flow/mazama_pxt/route_settings_b.tcl,
+# an input of revision B's stages only, so that a change there leaves
+# revision A's top as it was built. The stages get REV from the Makefile.
 # A clock pin over its slew limit after global route sends the stage
 # through a second route with the clock nets first (global_route.tcl), as
 # in the slice. In revision B's top of build rc2 the router sent the
@@ -144,4 +136,8 @@ set clock_group_patterns {
   u_regs.u_slave.* {clk_axi registers}
   u_clkrst.u_axi_sync.* {clk_axi registers}
   u_clkrst.core_axi_rst_n* {clk_axi registers}
+}
+
+if {[info exists ::env(REV)] && $::env(REV) eq "b"} {
+  source flow/mazama_pxt/route_settings_b.tcl
 }
