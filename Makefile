@@ -133,7 +133,9 @@ $(eval $(call slice_stage,3_1_global_place,$(SLICE)/2_5_scan_swap.odb,flow/commo
 $(eval $(call slice_stage,3_2_scan_stitch,$(SLICE)/3_1_global_place.odb,flow/pxt_slice/scan_stitch.tcl))
 $(eval $(call slice_stage,3_3_repair_design,$(SLICE)/3_2_scan_stitch.odb,flow/common/repair_design.tcl))
 $(eval $(call slice_stage,3_4_detail_place,$(SLICE)/3_3_repair_design.odb,flow/common/detail_place.tcl))
-$(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_trunk.tcl flow/common/clock_gates.tcl $(SLICE_ROUTE_INPUTS)))
+# cts.tcl reads flow/common/clock_trunk.tcl only where a level sets
+# clock_region_trees or trunk_clock_macros, which the slice does not.
+$(eval $(call slice_stage,4_1_cts,$(SLICE)/3_4_detail_place.odb,flow/common/cts.tcl,flow/common/clock_leaves.tcl flow/common/clock_gates.tcl $(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_1_global_route,$(SLICE)/4_1_cts.odb,flow/common/global_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_2_detail_route,$(SLICE)/5_1_global_route.odb,flow/common/detail_route.tcl,$(SLICE_ROUTE_INPUTS)))
 $(eval $(call slice_stage,5_3_eco,$(SLICE)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh flow/common/port_clock_trim.tcl $(SLICE_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))

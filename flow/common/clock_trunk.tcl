@@ -72,7 +72,56 @@ proc build_clock_trunk {block port_net pins master offset} {
   set bterm [lindex [$port_net getBTerms] 0]
   set box [$bterm getBBox]
   set root [trunk_buffer $block $master clock_trunk [$box xMax] [$box yMin] $port_net]
-  trunk_node $block $master $pins $root [expr {$offset * $dbu}] clock_trunk_0
+  set count [trunk_node $block $master $pins $root [expr {$offset * $dbu}] clock_trunk_0]
+  if {[info exists ::trunk_repeater_um] && $::trunk_repeater_um > 0} {
+    split_trunk_nets $block $master $::trunk_repeater_um
+  }
+  return $count
+}
+
+# Trunk repeaters
+# A trunk buffer that stands more than max_um from the trunk buffer that
+# drives it gets a repeater of the same master halfway between them, on a
+# net of its own. In revision B's top of build rc2 the trunk's first net
+# ran from the strip's centre to the split for slices 2 and 3 across the
+# completion table's SRAM, whose channel above slice 2 was full; the router
+# took it around the SRAM's north end (485 um of guides for 210 um between
+# its pins) and the trunk buffers read 397 to 503 ps of slew against 320 ps.
+# Halved, each net that crosses the SRAM is about 53 um long, and a detour
+# around the SRAM adds about 95 um to it.
+proc split_trunk_nets {block master max_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set splits {}
+  foreach net [$block getNets] {
+    if {![string match clock_trunk*_net [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clock_trunk* [$driver getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clock_trunk* [$inst getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] x1 y1
+      lassign [$inst getLocation] x2 y2
+      set span [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+      if {$span > $max_um} {
+        lappend splits [list $net $iterm $x1 $y1 $x2 $y2 $span]
+      }
+    }
+  }
+  foreach split $splits {
+    lassign $split net iterm x1 y1 x2 y2 span
+    set name [[$iterm getInst] getName]_repeater
+    $iterm disconnect
+    set repeated [trunk_buffer $block $master $name [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $net]
+    $iterm connect $repeated
+    puts [format "cts: %s (%.1f um from %s): repeater %s" [[$iterm getInst] getName] $span \
+      [[net_driver $net] getName] $name]
+  }
 }
 
 # Delays everything that the port net drove before the trunk by a chain of

@@ -10,3 +10,10 @@
 # while M6 was 18% used over the whole die. Its horizontal layers keep 5%
 # of their tracks back there.
 set route_adjustments {M2 0.3 M3 0.25 M4 0.05 M5 0.25 M6 0.05 M7 0.25}
+# The trunk's first net runs from the strip's centre to the split for
+# slices 2 and 3, and from there back to slice 2's leaf, across the
+# completion table's SRAM; with the retire queue's traffic the channel
+# between the SRAM and slice 2 was full in build rc2, and the router took
+# the net around the SRAM's north end (see flow/common/clock_trunk.tcl).
+# Revision A's trunk nets ran under the SRAM on M2 to M6.
+set trunk_repeater_um 100
