@@ -447,6 +447,10 @@ TOP_SCAN_PORTS := $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)] scan_out[$(c
 SCAN_INPUTS := $(call sums,scripts/scan_chains.tcl scripts/scan_shift.py)
 XPROP_INPUTS := $(call sums,$(TOP_RTL) $(TOP_DESIGN) tb/mazama_pxt_xprop_tb.sv tb/pxt_fakeram_xprop.sv scripts/xprop_sim.sh)
 
+# Each level's chain order and netlist are written once, as files, so that
+# the checks below can run side by side under make -j: as phony steps of
+# each check, two writers of the slice's chains under make -j2 left
+# scan_shift.py an order file cut short (IndexError in read_order).
 define scan_chains
 	@mkdir -p $(SCANSIM)/$(1)
 	INPUT_DB=$(2) SETTINGS=$(3) SLICE_VIEWS=$(SLICE_VIEWS) CHAINS='$(4)' \
@@ -454,23 +458,25 @@ define scan_chains
 	  $(OPENROAD) -no_init -no_splash -exit scripts/scan_chains.tcl > $(SCANSIM)/$(1)/chains.log 2>&1
 endef
 
-.PHONY: scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults
-scan-sim-slice: $(SLICE_SCAN_DB) $(SCAN_INPUTS)
+$(SCANSIM)/pxt_slice/chains.txt $(SCANSIM)/pxt_slice/netlist.v &: $(SLICE_SCAN_DB) $(SCAN_INPUTS)
 	$(call scan_chains,pxt_slice,$(SLICE_SCAN_DB),$(SLICE_SETTINGS))
+
+$(SCANSIM)/mazama_pxt/chains.txt $(SCANSIM)/mazama_pxt/netlist.v &: $(TOP_SCAN_DB) $(SCAN_INPUTS)
+	$(call scan_chains,mazama_pxt,$(TOP_SCAN_DB),$(TOP_SETTINGS),$(TOP_SCAN_PORTS))
+
+.PHONY: scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults
+scan-sim-slice: $(SCANSIM)/pxt_slice/chains.txt
 	$(PYTHON) scripts/scan_shift.py --netlist $(SLICE_SCAN_NETLIST) --order $(SCANSIM)/pxt_slice/chains.txt \
 	  --chain scan_in scan_out --work $(SCANSIM)/pxt_slice/run
 
-scan-sim-top: $(SLICE_SCAN_DB) $(TOP_SCAN_DB) $(SCAN_INPUTS)
-	$(call scan_chains,pxt_slice,$(SLICE_SCAN_DB),$(SLICE_SETTINGS))
-	$(call scan_chains,mazama_pxt,$(TOP_SCAN_DB),$(TOP_SETTINGS),$(TOP_SCAN_PORTS))
+scan-sim-top: $(SCANSIM)/pxt_slice/chains.txt $(SCANSIM)/mazama_pxt/chains.txt
 	$(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --order $(SCANSIM)/mazama_pxt/chains.txt \
 	  --block pxt_slice:$(SLICE_SCAN_NETLIST):$(SCANSIM)/pxt_slice/chains.txt \
 	  $(foreach chain,0 1 2 3 4 5 6 7,--chain 'scan_in[$(chain)]' 'scan_out[$(chain)]') \
 	  --work $(SCANSIM)/mazama_pxt/run
 
 # A broken and a reordered chain must each fail.
-scan-sim-faults: $(SLICE_SCAN_DB) $(SCAN_INPUTS)
-	$(call scan_chains,pxt_slice,$(SLICE_SCAN_DB),$(SLICE_SETTINGS))
+scan-sim-faults: $(SCANSIM)/pxt_slice/chains.txt
 	for fault in break reorder; do \
 	  status=0; \
 	  $(PYTHON) scripts/scan_shift.py --netlist $(SLICE_SCAN_NETLIST) --order $(SCANSIM)/pxt_slice/chains.txt \

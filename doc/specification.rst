@@ -214,7 +214,13 @@ before.
 
 At the top a trunk of large buffers runs from the clock pin at the west end
 along the strip, split in halves and quarters, to one leaf above each
-slice. Each leaf feeds the slice's clock pin and, through a root buffer
+slice. In revision B's top each trunk buffer more than 100 um from the
+one that drives it gets a repeater halfway (three: before the centre and
+before each half's split). Revision B's retire queue fills the channel
+between the completion table's SRAM and slice 2, and in build rc2 the
+router took the unrepeated trunk net that crosses the SRAM around its
+north end, with 397 to 503 ps of slew at the trunk buffers against
+320 ps. Each leaf feeds the slice's clock pin and, through a root buffer
 just above it, the tree of the strip region above that slice. The regions
 are bounded halfway between the slices' clock pins. The tree builder grows
 the four regional trees, gated branches included, and each region's root
