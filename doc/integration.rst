@@ -25,11 +25,17 @@ Clock and AXI clock enable
 clock and low in the other cycles, and must keep it alternating through both
 resets. The block's AXI clock is a gated branch of ``clk``, so the AXI
 master must run on a clock derived from ``clk`` with the same phase.
-The registers see the edge 344 to 681 ps after ``clk`` at the slow corner
-(mean 616 ps; 280 to 521 ps at TT; signed-off run pass-top-18, own clock
-report), the core reset synchronizer's output register being clocked 250
-ps ahead of the mean on purpose. The slices' clock pins see it 323 to 341
-ps after ``clk`` at SS, and the two domain-table SRAMs 558 to 569 ps.
+In release 1.0 (run rc2-top-a, own clock report) the registers see the
+edge 403 to 740 ps after ``clk`` at the slow corner (mean 660 ps; 324 to
+569 ps at TT, mean 508 ps), the core reset synchronizer's output register
+being clocked 250 ps ahead of the mean on purpose. The slices' clock pins
+see it 358 to 403 ps after ``clk`` at SS, and the two domain-table SRAMs
+619 to 628 ps. Revision B's top (rc2-top-b) reads 389 to 731 ps (mean
+649 ps; 306 to 562 ps at TT), its slices' pins 365 to 379 ps and its
+SRAMs 595 to 610 ps. Each level's views give the mean latency from its
+clock pin to its registers at SS: 630.2 ps (revision A's top), 619.4 ps
+(revision B's top), 287.9 ps (revision A's slice) and 284.5 ps (revision
+B's slice).
 
 Port budgets
 ------------
@@ -39,8 +45,8 @@ counted from the clock at the level's register nearest the mean arrival of
 its registers (``at_mean_arrival`` of the sign-off command), not from the
 clock pin. A difference between the edge at the station's registers and
 at the block's mean register therefore comes off the budget or adds to it
-(the top's mean is 616 ps after ``clk`` at SS in the signed-off run
-pass-top-18, see `Clock and AXI clock enable`_). Every input is driven by
+(the top's mean is 660 ps after ``clk`` at SS in run rc2-top-a, see
+`Clock and AXI clock enable`_). Every input is driven by
 a ``BUFx2_ASAP7_75t_L`` and every input and output carries 4 fF, at both
 levels and in both modes. Setup uncertainty is 28 ps and hold uncertainty
 8 ps, with 5% on-chip variation on cells and nets and 10% on the SRAMs,
@@ -127,9 +133,12 @@ section Slice port budget). The AXI slave is timed on ``clk_axi`` and
 ``clk`` edge. The resets carry no port budget: sign-off times them by the
 maximum delay alone. Sign-off's clocks check keeps every register on a
 port path within 47.2 ps of the level's mean register, and passes at both
-levels (signed-off runs pass-slice-19 and pass-top-18). Between the top
-and the slices the flat timing of run pass-top-18 reads +25.7 ps of setup
-at SS and +27.2 ps of hold at FF.
+levels of both revisions in release 1.0 (at SS 42.9 and 37.9 ps in
+revision A's slice and top, 33.2 and 33.5 ps in revision B's). Between the
+top and the slices the flat timing of run rc2-top-a reads +29.9 ps of
+setup at SS and +16.0 ps of hold at FF; that of rc2-top-b reads -0.9 ps
+of setup at SS on two paths from slice 0 into the completion queue (an
+open item, see `Open items`_) and +16.1 ps of hold at FF.
 
 Resets
 ------
@@ -168,10 +177,13 @@ at the west edge, so that every bump of either rail lies over straps of
 its own rail. M8 straps are 2.0 um on a 10 um pitch. Static drop is shared
 as 2.5% for the top and 0.5% for each slice. The SRAMs are taken at 3 mW
 for each 256x64 macro and 1.5 mW for each 256x32 macro, and the slices at
-the power of the sustained-traffic workload. Our own analysis of the
-signed-off runs pass-top-18 and pass-slice-19 reads 1.79% on VDD and 1.31%
-on VSS at the top and 0.45% and 0.41% in a slice, 2.24% and 1.72%
-together. Sign-off's own IR check passes at both levels.
+the power of the sustained-traffic workload. Our own analysis of release
+1.0 reads 1.61% on VDD and 1.31% on VSS at revision A's top (rc2-top-a)
+and 0.45% and 0.41% in its slice, 2.06% and 1.72% together; revision B
+reads 1.48% and 1.41% at the top and 0.34% and 0.50% in the slice, 1.82%
+and 1.90% together. Sign-off's own IR check passes at both levels of both
+revisions (0.67% to 0.75% at the tops with ideal supplies on the M9
+pins).
 
 Scan
 ----
@@ -191,10 +203,11 @@ Revision B adds the completion timeout of the interface document (section
 Completion timeout, revision B). Its ports, outline, pin order and macro
 placement are those of revision A, and its sign-off holds the outline and
 pins to revision A's final databases, so the station's wiring and
-floorplan do not change between the two. Its slice's power grid is
-revision A's shape for shape; its top's grid, in the signed-off build
-rc1-top-b4, differs from revision A's along the slices' north edge (see
-`Open items`_), and the flow now copies revision A's grid into it.
+floorplan do not change between the two. Its power grid is revision
+A's shape for shape at both levels (the own floorplan comparison of
+release 1.0 reads FLOORPLAN MATCH at both). Its top's clock trunk has
+three repeaters that revision A's lacks (the specification, section
+Clock tree), so its clock arrivals differ from revision A's top.
 
 While ``TIMEOUT_INTERVAL`` is 0, its reset value, revision B behaves at the
 header ports as revision A. Once software writes N above 0, a tick comes
@@ -217,14 +230,12 @@ ready for the following.
   test=timeout_drain, 6,428 aborts in 128,672 cycles, on the RTL of this
   checkout).
 
-The timing and power figures above are revision A's. Revision B's slice
-(run rc1-slice-b) draws 63.1 mW at the workload's activity against
-revision A's 62.2 mW, with a static drop of 0.497% in sign-off. Revision
-B's top (run rc1-top-b4) passes sign-off with the release bars: setup
-+6.7 ps at SS, hold +4.4 ps at FF, port skew 45.7 ps against 47.2 ps at SS,
-277.7 mW, IR 0.678% on VDD and 0.751% on VSS with ideal supplies on its M9
-pins; own IR analysis with the bump model 1.498% on VDD and 1.457% on VSS.
-The port budgets below hold for both revisions.
+Revision B's slice (run rc2-slice-b) draws 63.1 mW at the workload's
+activity against revision A's 62.2 mW, with a static drop of 0.497% in
+sign-off. Revision B's top (run rc2-top-b) passes sign-off with the
+release bars: setup +2.1 ps at SS, hold +4.5 ps at FF, port skew 33.5 ps
+against 47.2 ps at SS, 277.6 mW against revision A's 273.7 mW. The port
+budgets above hold for both revisions.
 
 Registers by revision
 ---------------------
@@ -383,8 +394,9 @@ timing of a routed level sets it. The top's functional SDC takes
 is set, and defines ``clk_axi`` on the output of the clock gate that
 ``s_axi_aclken`` enables.
 
-Revision B's slice views come from a signed-off layout (run rc1-slice-b).
-Revision B's top has no hand-off views yet (see `Open items`_).
+The views of release 1.0 come from its four signed-off layouts (runs
+rc2-slice-a, rc2-top-a, rc2-slice-b and rc2-top-b); ``make handoff``
+builds revision A's and ``make REV=b handoff`` revision B's.
 
 The slice as a block
 --------------------
@@ -392,8 +404,9 @@ The slice as a block
 ``pxt_slice`` is hardened once and placed four times in R0 along the top's
 south edge. It is a block of 95.04 by 156.06 um (14,832 um2), the outline
 frozen with the RTL (the specification, section Slice outline), with ten
-``fakeram_256x64`` SRAMs. The signed-off run pass-slice-19 placed 26,402
-cells in it at 52.1% utilization. Revision B's slice keeps the outline,
+``fakeram_256x64`` SRAMs. Release 1.0's slice (run rc2-slice-a) holds
+26,407 cells at 52.1% utilization, revision B's (rc2-slice-b) 28,467 at
+55.5%. Revision B's slice keeps the outline,
 pins and pin order, which its sign-off holds to revision A's final
 database.
 
@@ -419,13 +432,14 @@ edge, in this order from west to east:
 
 The other edges carry no signal pin. The supply pins ``VDD`` and ``VSS``
 are the slice's M6 straps, 0.288 um wide, a pair every 5.4 um across the
-whole width; sign-off's IR check of pass-slice-19 found 87 pin shapes of
+whole width; sign-off's IR check of rc2-slice-a found 87 pin shapes of
 each rail on M6. The top's grid meets them from above (the specification,
 section Floorplan). The slice routes signals on M1 to M6 and carries its
 rails on M1 and M2 and its straps on M5 and M6, so the top crosses a slice
-on M7 alone. Sign-off's power check of pass-slice-19 gives 62.2 mW a
+on M7 alone. Sign-off's power check of rc2-slice-a gives 62.2 mW a
 slice, with the SRAMs at 3 mW each and glitch power left out, and the top's
-check of pass-top-18 counts each slice at that figure, 273.4 mW in all.
+check of rc2-top-a counts each slice at that figure, 273.7 mW in all
+(revision B 63.1 mW and 277.6 mW).
 
 The slice presents its clock tree behind ``clk``. The slow session of the
 views writes the mean late rising arrival at the slice's register clock
@@ -438,33 +452,43 @@ and ``max_clock_tree_path`` on ``clk``), but the longest ends at the
 latest register and is not the figure to balance on: in run pass-top-12 a
 lead of the model's 343.2 ps was 58 ps more than the registers' mean, and
 left the slices' registers 49 to 100 ps ahead of the top registers that
-they talk to. The views of run rc1-slice-a, the same layout as the
-signed-off run pass-slice-19, give a mean of 288.0 ps over its 3,224
-registers at SS, and those of revision B's rc1-slice-b 284.5 ps over 3,388.
-The slice's own clock report on pass-slice-19 reads its registers 301.9 to
-421.3 ps after its clock pin at SS, eight of them delayed on purpose by the ECO, and in the top of run
-pass-top-18 the four slices' clock pins see the edge 323.2 to 340.6 ps
-after ``clk`` at SS (own clock report).
+they talk to. The views of release 1.0 give a mean of 287.9 ps over the
+3,224 registers of revision A's slice at SS (rc2-slice-a) and 284.5 ps
+over the 3,388 of revision B's (rc2-slice-b). The slice's own clock report
+on rc2-slice-a reads its registers 302.4 to 421.8 ps after its clock pin
+at SS, eight of them delayed on purpose by the ECO, and in the top of run
+rc2-top-a the four slices' clock pins see the edge 357.5 to 402.6 ps after
+``clk`` at SS (own flat clock report; rc2-top-b 364.6 to 378.8 ps).
 
 Open items
 ----------
 
-These are open in the project's own checks or in revision B. Revision A's
-sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
+These are open in the project's own checks. Sign-off passes at both
+levels of both revisions in release 1.0 (runs rc2-slice-a, rc2-top-a,
+rc2-slice-b and rc2-top-b).
 
+* Flat timing of revision B's top (rc2-top-b): -0.9 ps of setup at SS on
+  two paths from slice 0's ``lk_resp_entry[23]`` register into entries 6
+  and 4 of the completion queue, where sign-off, timing the slices by
+  their Liberty views, reads +2.1 ps on the same path. An integration
+  that times the block flat should expect this path.
+* In revision A's top (rc2-top-a) slice 1's registers see the edge
+  35.9 ps after the top registers they exchange paths with, against the
+  project's 25 ps; its clock pin reads 402.6 ps at SS against 357.5 to
+  384.7 ps for the other slices.
 * Clock skew against the project's own targets (the specification,
   section Clock tree), while sign-off's clocks checks pass: 119.4 ps over
-  the slice's registers at SS (301.9 to 421.3 ps) against 50 ps, eight
-  clock pins being delayed on purpose by the ECO (run pass-slice-19);
-  336.8 ps over the top's registers at SS (344.4 to 681.2 ps, mean
-  616.4 ps) against 80 ps, the core reset synchronizer's output register
-  being set 250 ps ahead of the mean by design, and its own spread not
-  separated (run pass-top-18; 335.6 ps in run rc1-top-a).
-* The top's strip is at 36.1% utilization against 40% to 60% (run
-  pass-top-18). Its height is set by the domain-table SRAMs (42 um) and 16
-  rows above them, so the outline stays as it is.
-* Hold buffers from the flow: 8,265 at the top (run pass-top-18) and 980
-  in each slice (run pass-slice-19).
+  the slice's registers at SS (302.4 to 421.8 ps) against 50 ps, eight
+  clock pins being delayed on purpose by the ECO (run rc2-slice-a;
+  revision B's 92.6 ps); 336.8 ps over the top's registers at SS (403.0
+  to 739.8 ps, mean 660.3 ps; rc2-top-a) against 80 ps, the core reset
+  synchronizer's output register being set 250 ps ahead of the mean by
+  design, and its own spread not separated (rc2-top-b 341.3 ps).
+* The top's strip is at 36.5% utilization against 40% to 60% (rc2-top-a;
+  37.6% in rc2-top-b). Its height is set by the domain-table SRAMs (42 um)
+  and 16 rows above them, so the outline stays as it is.
+* Hold buffers from the flow: 9,548 at the top (rc2-top-a; 8,388 in
+  rc2-top-b), 980 in revision A's slice and 1,014 in revision B's.
 * The project's own shift-mode timing, flat and at each level, leaves the
   registers behind clock gates untimed, because OpenSTA passes no rising
   edge through a gate whose SE is held at 1. Sign-off times them, and so
@@ -478,25 +502,12 @@ sign-off passes at both levels (runs pass-slice-19 and pass-top-18).
   ``REQ_NOTAG_STALL`` (the interface document, section Quota and
   eligibility; the specification, section Quota and eligibility). This
   revision does not change the search.
-* Mutants that the bench leaves alive, within the sign-off bars: in the
-  slice (pass-slice-19) a candidate bit of bank 4's free-row search, one
+* Mutants that the bench leaves alive, within the sign-off bars (runs
+  pass-slice-19 and pass-top-18): in the slice a candidate bit of bank 4's free-row search, one
   syndrome bit into the SEC-DED uncorrectable flag, a pending entry's ID
   compare and the select of the pending table's second pick; at the top
   (pass-top-18) a pending entry's ID bit, a reset term in the clock gate
   enable of an ID pool write register, the completion path's bank check
-  and a slice clear gate's reset term.
-* Revision B's slice of run rc1-slice-b passes sign-off with the release
-  bars (setup +5.4 ps, hold +1.1 ps at FF, IR 0.497% against 0.5%), and
-  its floorplan matches revision A's. Revision B's top of run
-  rc1-top-b4 passes sign-off with the release bars, but its hand-off
-  views have not been built, and the project's floorplan comparison
-  finds its top's grid different from revision A's along the slices'
-  north edge: the M6 straps at y = 157.35 and 156.97 um lost most of
-  their pieces where pdngen met revision B's slice wires in the
-  abstract's north pin band, two M7 straps jog round the cuts, and four
-  pin shapes of those straps at the die edge are gone. A top built from
-  commit 37ff904 on copies revision A's grid; none has been built yet. Its ECO took delay out
-  of late clock branches (region 1's register tree and three far-tap
-  buffers of the completion input stage, and region 2's delay buffer) and
-  put a repeater on the trunk's first net, so its clock arrivals differ
-  from revision A's top.
+  and a slice clear gate's reset term. Release 1.0's runs catch 26
+  (revision A) and 27 (revision B) of 30 in the slices and 27 of 30 at
+  both tops; which mutants survive there was not compared with these.

@@ -199,22 +199,205 @@ Tops: global route at commit 9825206
 
 Revision A's top came out of its tree stage and first global route as
 before (setup -128.3 ps and hold -84.1 ps before repair, no clock pin over
-its limit), so it was not routed again. Revision B's first route again
-left clock_trunk_0/A at 397.3 ps against 320 ps, and the stage went on to
-its second route with the clock nets first; both global routes were still
-running when this record was written, so neither top has a routed
-database, ECO, GDS or sign-off run in rc2 yet.
+its limit). Revision B's first route again left clock_trunk_0/A at
+397.3 ps against 320 ps, and its second route, clock nets first, stopped
+after its 50 congestion iterations with one edge over (GRT-0116): M3 at
+x = 282.72 to 283.29 um, y = 155.61 to 156.18 um, one track for two
+nets. That spot is slice 2's north edge under the completion table's SRAM
+(x = 276.16 to 284.52 um, standing from y = 158.22 um, 2.16 um above the
+slices), the only low-layer way east and west past the SRAM besides M6
+over it. Both nets that met there cross the SRAM: one from the retire
+queue's message registers west of it to those east of it. Two trials on
+the tree stage's database (the stage's script up to its first route, 4
+threads each) gave the router more room beside the SRAM (M4 and M6 with
+no tracks kept back, the vertical layers with 20% instead of 25%), one in
+each mode: both stopped on the same edge. The trunk's nets, read from the
+first route's guides, run past the SRAM in that channel in revision A and
+around the SRAM's north end in revision B (up to y = 205 um), so the
+trunk net that crosses the SRAM is the one that goes long.
+
+Tops at commit 82ec15c
+----------------------
+
+Revision B's routing settings moved to a file of their own (7549faa), so
+that they are inputs of revision B's top only, and from commit 82ec15c
+on a trunk buffer more than trunk_repeater_um from its driver gets a
+repeater halfway; revision B's top sets 100 um and gets three (before the
+strip's centre, 213.8 um from the port's buffer, and before each half's
+split, 105.1 um each), so that each trunk net that crosses the SRAM is
+about 53 um long. The slice's tree stage no longer lists
+flow/common/clock_trunk.tcl among its inputs, since it never reads it, so
+the slices were not built again. Both tops started again from their tree
+stage (8 threads each, side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rc2-top-a
+     - rc2-top-b
+   * - tree (628 to 758 s)
+     - mean register arrival 645.5 ps at SS (placement parasitics)
+     - 626.7 ps
+   * - global route, first route
+     - no overflow, no clock pin over its limit; setup -128.3 ps, hold
+       -84.1 ps at FF before repair (as at commit 9825206)
+     - no overflow after 40 congestion iterations, no clock pin over its
+       limit; setup -151.0 ps, hold -90.5 ps at FF before repair
+   * - global route, after repair
+     - +1.0 ps, hold +9.6 ps at FF (round 2); 2,891 s
+     - -13.9 ps, hold +10.0 ps at FF (round 3), no slew violation;
+       2,848 s
+   * - trunk nets' guides
+     - (not read)
+     - the repeated net across the SRAM (x = 258 to 310 um) 52 um on M6
+       and the via stacks at its ends; the port's net 108 um on M4 for
+       103 um, the centre's net 110 um on M4 for 106 um
+   * - detailed route
+     - no marker, 1,709 s
+     - no marker, 1,718 s
+   * - ECO
+     - one clock repeater (the 213 um trunk net), Vt swaps to +5.0 ps,
+       99 hold endpoints buffered, 7 cells for slew, 151 hold buffers
+       after its route, last swaps +5.5 ps at SS; 3,345 s
+     - port clock trim (3 buffers of region 1), one restart on a pin
+       without an access point, 53 clock pins delayed, 52 scan inputs
+       and 373 endpoints buffered (534 buffers), 4 cells for slew, 69 hold
+       buffers after its route; ends at -6.1 ps at SS in its own timing
+       (s_axi_aclken into the AXI clock gate; req_out_ready into a request
+       queue register -2.5 ps); 3,939 s
+
+Revision B's ECO ends short in its own timing because its session reads
+the constraints before the parasitics (a listed weakness): the port
+budgets' reference register, chosen on unannotated arrivals, reads
+703.3 ps at SS against the mean register's 648.0 ps, so every input
+budget starts 55 ps late there; revision A's reference read 661.9 ps
+against 656.2 ps. Sign-off reads the parasitics first.
+
+Sign-off and own checks (commits 82ec15c and ae259de)
+-----------------------------------------------------
+
+Each level ran once with the release bars. The slices' runs were made
+again at commit 82ec15c (``make REV=a signoff-slice-run`` and ``make
+REV=b signoff-slice-run``, 4 threads each, beside the tops' global route)
+and read as before: rc2-slice-a SIGNOFF PASS, 29 checks, setup +11.4 ps,
+hold +5.8 ps; rc2-slice-b SIGNOFF PASS, 30 checks, +5.4 ps, +1.2 ps. The
+tops' runs are the Makefile's signoff-top-run command, started by hand
+once each top's hand-off views were built, so that the slices' runs were
+not made a third time (runs/signoff_mazama_pxt_rc2.txt and
+runs/signoff_mazama_pxt_b_rc2.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rc2-top-a
+     - rc2-top-b
+   * - verdict
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable (44 minutes at
+       8 threads)
+     - SIGNOFF PASS, 31 checks passed (frozen included), 3 not
+       applicable (56 minutes)
+   * - setup, worst
+     - +8.4 ps (req_in_valid into the request input stage's clock gate)
+     - +2.1 ps (u_slice0/lk_resp_entry[23] into the completion queue)
+   * - hold, worst
+     - +5.2 ps at FF
+     - +4.5 ps at FF
+   * - port skew at SS, clock pin slew at TT
+     - 37.9 ps against 47.2 ps; 47.6 ps against 60 ps
+     - 33.5 ps; 45.8 ps
+   * - cells (buffers and ties aside), power, IR
+     - 36,927, 273.7 mW, 0.668% VDD and 0.740% VSS
+     - 38,326, 277.6 mW, 0.678% and 0.751%
+   * - mutants, control set, coverage
+     - 27 of 30, 19 of 20; lines 99.85%, branches 99.55%
+     - 27 of 30, 19 of 20; lines 99.88%, branches 99.68%
+
+The project's own checks (``make -k`` on each target of own-checks-run,
+2 jobs at a time, at commit ae259de):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision A
+     - revision B
+   * - scan shift, slice and faults
+     - PASS, 3,224 flops; the broken and the reordered chain fail
+     - PASS, 3,388 flops; both faults fail
+   * - scan shift, top
+     - PASS, 8 chains, 19,519 flops (2,599 s)
+     - (running when this record was written)
+   * - four-state simulation and its fault
+     - XPROP PASS; the run without the AXI reset fails
+     - the same
+   * - IR, slice (workload activity)
+     - 0.448% VDD, 0.411% VSS
+     - 0.337% VDD, 0.495% VSS
+   * - IR, top (bump model)
+     - 1.611% VDD, 1.308% VSS
+     - 1.481% VDD, 1.409% VSS
+   * - scan enable, slice and top, and its fault
+     - 3,415 and 20,531 pins in both modes; the fault fails
+     - 3,596 and 21,738 pins; the fault fails
+   * - flat timing, setup at SS (inside the slices, between, top only)
+     - +17.0, +29.9, +6.9 ps
+     - +5.5, -0.9 (2 endpoints), +11.2 ps
+   * - flat timing, hold at FF
+     - +7.6, +16.0, +5.2 ps; shift mode met
+     - +4.4, +16.1, +4.5 ps; shift mode met
+   * - targets, slice and top
+     - pass; strip 36.5% (pending)
+     - slice 55.5% (pending); strip 37.6% (pending)
+   * - clock report, slice and top
+     - register skew 119.4 ps and 336.8 ps (pending)
+     - 92.6 ps and 341.3 ps (pending)
+   * - flat clock report
+     - slice 1's registers 35.9 ps after their top partners against
+       25 ps (its clock pin at 402.6 ps, the others 357.5 to 384.7 ps)
+     - every slice within 13.7 ps of its partners
+   * - floorplan comparison faults, and revision B against A
+     - a moved SRAM and a deleted strap fail
+     - FLOORPLAN MATCH at both levels (runs/floorplan_compare_rev_b_*.txt)
+
+Revision B's flat miss is the path on which sign-off reads its worst
+setup (+2.1 ps with the slice's Liberty view): the slice's register
+lk_resp_entry[23] into entries 6 and 4 of the completion queue. The flat
+timing script prints figures and gives no verdict of its own, so the make
+target passes with it.
+
+Under make -j2 the slice's scan shift check and its fault check each
+wrote the slice's chain order, and one read a file cut short (IndexError).
+From commit ae259de each level's order and netlist are file targets
+written once; the checks were run again on fresh files.
+
+Times
+-----
+
+The last run of each stage in rc2, at 8 threads with another layout run
+beside it on 15 cores: slices from synthesis to their final database 67
+minutes (revision A) and 68 minutes (revision B), their views about 7
+minutes; tops from synthesis to their final database 160 minutes
+(revision A: tree 13, global route 48, detailed route 28, ECO 56) and 170
+minutes (revision B: 10, 47, 29, 66); the top's views, GDS and SPEF
+about 15 minutes; the slice's sign-off run 20 to 25 minutes at 4 threads
+and the top's 44 and 56 minutes at 8. Revision B's top is the long pole:
+68 + 7 + 170 + 15 + 56 minutes, about 5 hours 20 minutes for ``make -j4
+signoff NUM_CORES=8``, with the own checks (the top's scan shift 43
+minutes) beside the top's sign-off. rc2 was not one uninterrupted make,
+so that figure is a sum of stage times, not a measured run.
 
 Not run or not checked
 ----------------------
 
-- rc2's tops past global route: detailed route, ECO, GDS, hand-off views,
-  sign-off and the own checks (floorplan comparison of the two revisions
-  among them); ``make -j4 signoff NUM_CORES=8`` in the same clone goes on
-  from the stages that are built.
-- rc2's slice own checks (scan shift, four-state, IR, targets, scan enable,
-  clock report): from commit 057bd30 on they wait for the revision's top
-  and views, and have not run.
-- The runs of rc2 were stopped and started again at each of the commits
-  named above, so rc2 is not one uninterrupted make; each level's stages
-  from its first changed input on ran at the last commit named for it.
+- ``make -j4 signoff NUM_CORES=8`` has not run to its end in one go: rc2
+  was stopped and started again at each of the commits named above, each
+  level's stages from its first changed input on ran at the last commit
+  named for it, and its sign-off runs and own checks were started by
+  target (above). At commit ae259de ``make`` finds every layout stage of
+  all four levels up to date.
+- Revision B's top scan shift was still running when this record was
+  written.
+- The flat timing script gives no verdict, and no bad input has been
+  seen to fail it.

@@ -60,3 +60,5 @@ rc1-top-b3,6052f9e,mazama_pxt (revision B),GDS,5.5,0.0,-3.8,0,0 router markers a
 rc1-top-b4,98c241b,mazama_pxt (revision B),final database,6.7,0.0,4.4,0,0 router markers; sign-off routing passes,57692,38.3,"rc1-top-b2's detailed route through the ECO of commit 98c241b: port clock trim (the same 7 buffers), a repeater halfway on the 213 um trunk net, hold plans with the parasitics first and the clock gates that shift mode holds open timed; 192 hold endpoints (201 buffers), 6 cells for clock pin slew, 86 endpoints after the ECO route (164 buffers), one restart on DRT-1231; ECO 7004 s; sign-off --record --only on 17 layout and timing checks: all pass (setup +6.7 ps at SS, hold +4.4 ps at FF, port skew 45.7 ps at SS against 47.2 ps, electrical and routing clean, power 277.7 mW); sign-off --only on the 8 function checks on its RTL and bench: all pass (mutants 27 of 30 and 19 of 20; lines 99.88%, branches 99.68%); sign-off --only on grid, antenna, ir, lvs: grid, IR (0.678%/0.751%) and LVS pass, antenna not applicable; own IR 1.498% VDD and 1.457% VSS; flat timing met (setup +5.43/+3.88/+6.69 ps at SS, hold +4.35/+24.91/+4.45 ps at FF); scan enable 21738 pins; own floorplan comparison against rc1-top-a: FLOORPLAN DIFFER (M6 and M7 grid pieces and V6 and V7 vias above the slices, pin shapes 1696 against 1692); strip 38.3% (pending); top register skew 350.3 ps (pending); sign-off's whole run with the release bars (8 threads, 66 minutes): SIGNOFF PASS, 31 checks passed, drc and record among them; own floorplan comparison against rc1-top-a: FLOORPLAN DIFFER on the grid above the slices (pdngen cut around revision B's slice wires; the flow copies revision A's grid from commit 37ff904 on)"
 rc2-slice-a,e5a5571,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO route; sign-off routing and DRC clean,26407,,"make signoff in a clean clone (8 threads), slice from the tree stage at commit e5a5571: global route -73.9 ps as rc1-slice-a; ECO 8 clock pins delayed, 81 scan inputs and 35 hold endpoints buffered (153 buffers), slew step +8.3 -> +0.1 ps of hold at FF, second hold pass 12 buffers (+5.8 ps); sign-off with the release bars: SIGNOFF PASS, 29 checks (62.2 mW, IR 0.450%); the first try at commit b32587c (clock cells held at global route) ended its ECO at -8.2 ps setup and -4.8 ps hold and was stopped"
 rc2-slice-b,e5a5571,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,28467,,"make signoff in a clean clone (8 threads), slice from the tree stage at commit e5a5571: global route as rc1-slice-b; ECO 101 hold and skew buffers, second hold pass 1 buffer (one endpoint under 5 ps had no setup room); sign-off with the release bars: SIGNOFF PASS, 30 checks (63.1 mW, IR 0.497%)"
+rc2-top-a,82ec15c,mazama_pxt,GDS,8.4,0.0,5.2,0,0 router markers after the ECO; sign-off routing and DRC clean,54866,29.6,"release build rc2 (clean clone, 8 threads), tree stage on at commit 82ec15c on rc2-slice-a's views: tree 758 s (mean register 645.5 ps); global route as at commit 9825206, no clock pin over its limit, +1.0 ps and hold +9.6 ps at FF after round 2 (2891 s); detailed route no marker (1709 s); ECO one clock repeater (213 um trunk net), swaps to +5.0 ps, 99 hold endpoints, 7 cells for slew, 151 hold buffers after its route, +5.5 ps (3345 s); final report func SS setup +8.4 ps, hold +5.2 ps at FF, 9548 flow hold buffers, SLVT 12.1%; sign-off with the release bars at commit ae259de (8 threads, 44 minutes): SIGNOFF PASS, 30 checks (setup +8.4 ps, hold +5.2 ps, port skew 37.9 ps at SS, clock pin slew 47.6 ps at TT, 273.7 mW, IR 0.668%/0.740%, mutants 27 of 30 and 19 of 20, lines 99.85%); own checks: flat timing met (setup at SS +17.0/+29.9/+6.9 ps, hold at FF +7.6/+16.0/+5.2 ps, shift met), IR 1.611%/1.308%, scan shift 8 chains 19519 flops, scan enable 20531 pins; strip 36.5% (pending); register skew 336.8 ps (pending); slice 1's registers 35.9 ps after their top partners against 25 ps (pending)"
+rc2-top-b,82ec15c,mazama_pxt (revision B),GDS,2.1,0.0,4.5,0,0 router markers after the ECO; sign-off routing and DRC clean,55887,30.4,"release build rc2 (clean clone, 8 threads), on revision A's grid (copied at the grid stage), tree stage on at commit 82ec15c with three trunk repeaters (trunk_repeater_um 100) on rc2-slice-b's views: tree 628 s (mean register 626.7 ps); global route no overflow after 40 iterations and no clock pin over its limit, -151.0 ps before repair, -13.9 ps and hold +10.0 ps at FF after round 3 (2848 s); detailed route no marker (1718 s); ECO port clock trim (3 buffers), one restart on a pin without an access point, 534 hold and skew buffers, 4 cells for slew, 69 hold buffers after its route, -6.1 ps in its own timing (constraints read before the parasitics: reference register 703.3 ps against the 648.0 ps mean) (3939 s); final report func SS setup +2.1 ps, hold +4.5 ps at FF, 8388 flow hold buffers, SLVT 11.3%; sign-off with the release bars at commit ae259de (8 threads, 56 minutes): SIGNOFF PASS, 31 checks, frozen among them (setup +2.1 ps, hold +4.5 ps, port skew 33.5 ps at SS, clock pin slew 45.8 ps at TT, 277.6 mW, IR 0.678%/0.751%, mutants 27 of 30 and 19 of 20, lines 99.88%); own floorplan comparison against rc2-top-a and rc2-slice-b against rc2-slice-a: FLOORPLAN MATCH at both levels; own flat timing: setup at SS -0.9 ps between slice 0 and the completion queue (2 endpoints, pending), +5.5 ps inside the slices, +11.2 ps top only; hold at FF +4.4/+16.1/+4.5 ps; shift met; IR 1.481%/1.409%; scan enable 21738 pins; strip 37.6% (pending); register skew 341.3 ps (pending)"

@@ -12,126 +12,111 @@ completion timeout as a patch (eco/).
 
 ![routed top, four slices along the south edge and the strip above](runs/mazama_pxt_routed.png)
 
-The picture is the routed top of run pass-top-18 (runs/runs.csv), in the
-outline frozen with the RTL; runs/pxt_slice_routed.png shows the slice,
+The picture is revision A's routed top of release 1.0 (run rc2-top-a);
+runs/pxt_slice_routed.png shows its slice (rc2-slice-a), and
 runs/pxt_slice_b_routed.png and runs/mazama_pxt_b_routed.png revision B's
-slice (rc1-slice-b) and top (rc1-top-b4).
+(rc2-slice-b, rc2-top-b).
 
-**Revision A is signed off at both levels**: the slice of run pass-slice-19
-(SIGNOFF PASS, 28 checks) and the top of run pass-top-18 (SIGNOFF PASS, 29
-checks, its levels check reading that slice run), both judged from a
-checkout of commit 4ef4747 (runs/signoff.csv). The release build rc1, `make
-signoff` in a clean clone of commit 75fc7cb, repeats the slice exactly
-(rc1-slice-a, SIGNOFF PASS with the release bars, 29 checks), and its top
-(rc1-top-a) passes sign-off with the release bars too (SIGNOFF PASS, 30
-checks, setup +5.2 ps, hold +4.8 ps at FF, levels against rc1-slice-a's
-release run; runs/signoff_mazama_pxt_rc1.txt). The own checks on rc1-top-a
-pass apart from the clock skew and strip utilization targets, which stay
-pending.
-**Revision B is signed off at both levels**: its slice rc1-slice-b
-(SIGNOFF PASS with the release bars, 30 checks, its outline and pins
-frozen to revision A's and its floorplan matching revision A's) and its top
-rc1-top-b4 (rc1-top-b2's detailed route through the ECO of commit 98c241b;
-SIGNOFF PASS with the release bars, 31 checks, DRC included, setup
-+6.7 ps, hold +4.4 ps at FF, port skew 45.7 ps against 47.2 ps, levels
-against rc1-slice-b's release run; runs/signoff_mazama_pxt_b.txt).
-The release build rc2 (`make -j4 signoff NUM_CORES=8` in a clean clone,
-brought up to each later commit) has rebuilt both slices with the ECO as it
-now stands: rc2-slice-a and rc2-slice-b pass sign-off with the release
-bars (setup +11.4 and +5.4 ps, hold +5.8 and +1.2 ps;
-runs/signoff_pxt_slice_rc2.txt, runs/signoff_pxt_slice_b_rc2.txt). Its
-revision B top copied revision A's grid (FLOORPLAN MATCH at the grid
-stage), but its first global route sent the clock trunk's first net on a
-detour over M2 and M3 (setup -69.0 ps after repair); from commit 9825206
-on the top routes again with the clock nets first where a clock pin is
-over its slew limit (revision B's trunk again read 397.3 ps, and its
-second route was running), and both tops were in global route at this
-commit (runs/release_build_rc2.rst).
-Release 1.0 is not recorded yet. The own floorplan comparison of
-rc1-top-b4 against revision A's top reads FLOORPLAN DIFFER on the power
-grid along the slices' north edge, where pdngen cut the die grid's M6
-straps around revision B's slice wires (pending; from commit 37ff904 on,
-revision B's top copies revision A's grid, and no top has been built with
-it yet); revision B's top has no hand-off views or own scan shift run
-yet; and the four signed-off layouts come from the flow of three commits
-(75fc7cb, e1662de's ECO at revision A's top, 98c241b's at revision B's),
-so a build of all four from one commit is still to run. Earlier builds of
-revision B's top failed on the slice abstract's wire ends (rc1-top-b), on
-port registers late behind the tree stage's delay buffers (rc1-top-b2,
-fixed by the ECO's port clock trim), and on the trunk's slew and AXI hold
-in shift mode (rc1-top-b3, fixed by a trunk repeater and hold plans that
-time registers behind open clock gates). Each miss stands in
-signoff/pending or in the list below with its figure
-(runs/release_build_rc1.rst).
+## Release 1.0
+
+**Release 1.0 gives the figures of commit ae259de**: all four layouts
+of release build rc2, a clean clone built with `make` (8 threads a layout
+run, two runs side by side on 15 cores), pass the machine's sign-off
+command with the release bars (`--release`):
+
+| level | run | verdict | setup | hold |
+|---|---|---|---|---|
+| revision A, slice | rc2-slice-a | SIGNOFF PASS, 29 checks | +11.4 ps | +5.8 ps |
+| revision A, top | rc2-top-a | SIGNOFF PASS, 30 checks | +8.4 ps | +5.2 ps |
+| revision B, slice | rc2-slice-b | SIGNOFF PASS, 30 checks (frozen included) | +5.4 ps | +1.2 ps |
+| revision B, top | rc2-top-b | SIGNOFF PASS, 31 checks (frozen included) | +2.1 ps | +4.5 ps |
+
+The slices were built from their tree stage at commit e5a5571 and the
+tops from theirs at commit 82ec15c; the commits after them up to ae259de
+change no input of the slices' stages and only revision B's top's
+settings file, and at ae259de `make` finds every stage of the four
+layouts up to date. The slices' sign-off runs were made at 82ec15c, the
+tops' and the own checks at ae259de. Revision B's outlines, pins, pin
+order, macros, halos, blockages and power grid match revision A's at both
+levels (sign-off's frozen check, and the own comparison: FLOORPLAN MATCH,
+runs/floorplan_compare_rev_b_slice.txt and
+runs/floorplan_compare_rev_b_top.txt). The release notes are
+doc/release_notes.rst; the build's record is runs/release_build_rc2.rst,
+and the sign-off records runs/signoff_pxt_slice_rc2.txt,
+runs/signoff_pxt_slice_b_rc2.txt, runs/signoff_mazama_pxt_rc2.txt and
+runs/signoff_mazama_pxt_b_rc2.txt. CI ran `.ci/run` on a clean checkout of
+commit 14a0441 and passed in 1,525 s; the commits after it change the
+tops' clock trunk and settings, the Makefile's dependencies, records and
+documents.
+
+What release 1.0 leaves open, each with its figure below and in
+signoff/pending: the own flat timing of revision B's top misses setup by
+0.9 ps between slice 0 and the completion queue (sign-off, with the
+slice's Liberty view, reads +2.1 ps on the same path); slice 1's registers
+in revision A's top see the edge 35.9 ps after the top registers they talk
+to, against the own 25 ps; the own register skew targets; the top's strip
+utilization and revision B's slice utilization; and `make signoff` has
+not yet run to its end in one go.
 
 ## Targets and results
 
-Revision A's figures come from the signed-off runs pass-slice-19 and
-pass-top-18 (RTL of commit 0a0dc88, the ECO of commit c9301d9, sign-off
-and own checks from a checkout of commit 4ef4747) and from the release
-build rc1 (commit 75fc7cb, the top's ECO of commit e1662de, own checks
-with the scripts as they stand at this commit); revision B's from rc1
-and earlier runs where named, and revision B's top from rc1-top-b4 (the
-ECO of commit 98c241b on rc1-top-b2's detailed route). Sign-off's records are
-runs/signoff.csv, runs/signoff_pxt_slice.txt, runs/signoff_pxt_slice_b.txt,
-runs/signoff_mazama_pxt.txt, runs/signoff_mazama_pxt_rc1.txt and
-runs/signoff_mazama_pxt_b.txt. CI ran `.ci/run` on a clean checkout of
-commit 72bec09 and passed in 2,083 s; the commits after it change the
-top's grid stage and the ECO's clock trim (neither of which CI runs), the
-Makefile's sign-off order, records and documents.
+Figures from release build rc2 (runs/runs.csv, runs/release_build_rc2.rst)
+unless another run is named.
 
 | target | limit | revision A | revision B | run |
 |---|---|---|---|---|
-| clock, slice | 0.943 ns at SS, 0.63 V, 100 C | +5.1 ps worst setup, every mode and corner | +5.4 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
-| hold, slice | at SS, TT and FF, both modes | +5.5 ps | +1.1 ps | sign-off slack, rc1-slice-a, rc1-slice-b |
-| clock, top | as above | +7.8 ps worst setup, every mode and corner (rc1-top-a +5.2 ps) | rc1-top-b4 +6.7 ps, every mode and corner | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b4 |
-| hold, top | at SS, TT and FF, both modes | +5.9 ps (FF); rc1-top-a +4.8 ps | rc1-top-b4 +4.4 ps (FF, both modes) | sign-off slack, pass-top-18, rc1-top-a, rc1-top-b4 |
-| flat timing across the levels | as above | rc1-top-a: setup at SS +5.2 ps inside the slices, +2.9 ps between top and slices, +5.2 ps top only; hold at FF +8.7, +26.0 and +4.8 ps; shift mode met | rc1-top-b4: setup at SS +5.43, +3.88 and +6.69 ps; hold at FF +4.35, +24.91 and +4.45 ps; shift mode met | flat-timing, rc1-top-a, rc1-top-b4 |
-| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | 92.7 ps (300.6 to 393.4 ps); sign-off's skew figure 86.0 ps | clock-report-slice, pass-slice-19, rc1-slice-b; sign-off, rc1 |
-| clock skew, top registers | at most 80 ps at SS | 335.6 ps (420.0 to 755.6 ps, mean 685.0 ps; the core reset synchronizer's output register is set 250 ps early by design) | 350.3 ps (rc1-top-b4) | clock-report-top, rc1-top-a, rc1-top-b4 |
-| clock pin slew | 60 ps at TT | slice 44.0 ps, top passes | slice 39.8 ps | sign-off clocks, rc1-slice-a, rc1-slice-b, pass-top-18 |
-| port skew | registers on port paths within 47.2 ps of their mean | slice 42.2 ps, top passes | slice 33.2 ps; top 45.7 ps at SS, 39.4 ps at TT, 34.9 ps at FF in rc1-top-b4 (82.4 ps in rc1-top-b; 90.0 ps after rc1-top-b2's detailed route before the ECO's trim) | sign-off clocks; runs/release_build_rc1.rst |
-| hold buffers (design review fault 12) | counted | slice 980 from the flow and 43 endpoints in the ECO; top 8,265 from the flow, then 139 and 90 buffers in the ECO's two hold passes (pass-top-18) | slice 101 hold and skew buffers in the ECO | final reports, ECO logs |
-| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20 (rc1-slice-a); top 27 of 30 and 19 of 20 (pass-top-18) | slice 27 of 30 and 19 of 20 (rc1-slice-b); top 27 of 30 and 19 of 20 (--only on the function checks, rc1-top-b4's tree) | sign-off runs |
-| coverage | 90% of lines and branches | 100% at both levels | slice 100%; top 99.88% of lines and 99.68% of branches (one line and branch of the quota not reached) | sign-off runs |
+| clock, slice | 0.943 ns at SS, 0.63 V, 100 C | +11.4 ps worst setup, every mode and corner | +5.4 ps | sign-off slack, rc2-slice-a, rc2-slice-b |
+| hold, slice | at SS, TT and FF, both modes | +5.8 ps | +1.2 ps | sign-off slack, rc2-slice-a, rc2-slice-b |
+| clock, top | as above | +8.4 ps worst setup, every mode and corner | +2.1 ps | sign-off slack, rc2-top-a, rc2-top-b |
+| hold, top | at SS, TT and FF, both modes | +5.2 ps (FF) | +4.5 ps (FF) | sign-off slack, rc2-top-a, rc2-top-b |
+| flat timing across the levels | as above | setup at SS +17.0 ps inside the slices, +29.9 ps between top and slices, +6.9 ps top only; hold at FF +7.6, +16.0 and +5.2 ps; shift mode met | setup at SS +5.5 ps, **-0.9 ps** (2 endpoints) and +11.2 ps; hold at FF +4.4, +16.1 and +4.5 ps; shift mode met | flat-timing, rc2-top-a, rc2-top-b |
+| clock skew, slice registers | at most 50 ps at SS | 119.4 ps (eight clock pins delayed on purpose by the ECO); sign-off's own skew figure 111.0 ps | 92.6 ps; sign-off's 85.8 ps | clock-report-slice; sign-off |
+| clock skew, top registers | at most 80 ps at SS | 336.8 ps (403.0 to 739.8 ps; the core reset synchronizer's output register is set 250 ps early by design) | 341.3 ps | clock-report-top |
+| slice registers against their top partners | within 25 ps at SS | slices 0, 2, 3 within 12.1 ps; **slice 1 35.9 ps late** | within 13.7 ps | clock-report-flat |
+| clock pin slew | 60 ps at TT | slice 43.9 ps, top 47.6 ps | slice 40.1 ps, top 45.8 ps | sign-off clocks |
+| port skew | registers on port paths within 47.2 ps of their mean | slice 42.9 ps, top 37.9 ps at SS | slice 33.2 ps, top 33.5 ps | sign-off clocks |
+| hold buffers (design review fault 12) | counted | slice 980, top 9,548 from the flow | slice 1,014, top 8,388 | final reports |
+| mutants | 26 of 30 and 14 of 20 | slice 26 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off runs |
+| coverage | 90% of lines and branches | slice 100%; top 99.85% of lines, 99.55% of branches (one line of the quota not reached) | slice 100%; top 99.88% and 99.68% | sign-off runs |
 | throughput, requests | at least 95% of cycles | 100% | 100% | bench run test=workload |
 | throughput, completions | at least 95% of cycles | 100% | 100%; 95.01% while a failed domain drains | bench runs test=workload, test=timeout_drain |
 | request latency | at most 8 cycles | 3, and 4 after a stall | as A | every bench run |
 | completion latency | at most 9 cycles | 7, and 8 after a stall | as A | every bench run |
-| SLVT share | at most 35% of cells | slice 12.9%, top 11.6% (pass-top-18) | slice 12.1% (pass-slice-b4) | final reports |
-| slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 55.5% routed (28,466 cells, 4,266.9 um2, +6.6% over A) in the same outline; the own check's band (46% to 54%) is revision A's and fails it | final report, pass-slice-19; targets-slice, rc1-slice-b |
-| top utilization | 40% to 60% of the strip | 35.9% of the strip in rc1-top-a (fails) | 38.3% in rc1-top-b4 (fails) | targets-top, rc1-top-a, rc1-top-b4 |
+| SLVT share | at most 35% of cells | slice 12.9%, top 12.1% | slice 12.1%, top 11.3% | final reports |
+| slice utilization | 50% (A), about 54% (B) | 52.1% routed, 95.04 x 156.06 um | 55.5% routed (28,467 cells) in the same outline; the own check's band (46% to 54%) is revision A's and fails it | final reports; targets-slice |
+| top utilization | 40% to 60% of the strip | 36.5% (fails) | 37.6% (fails) | targets-top |
 | die area | slice 14,832 um2, top 84,857 um2 at most | 14,832 and 84,857 um2 | same outlines, held by sign-off's frozen check | sign-off goals and frozen |
 | top outline | about 2:1, long side north | 410.3 x 206.8 um | as A | targets-top |
 | channels between slices | at most 12 um | 9.98 to 10.08 um | as A | targets-top |
-| static IR drop, slice | 0.5% | sign-off 0.448%; own analysis 0.45% VDD, 0.41% VSS at the workload's activity (1.01% and 1.21% at 0.2) | sign-off 0.497%; own analysis 0.337% VDD, 0.495% VSS | sign-off ir, rc1; ir-slice, pass-slice-19, rc1-slice-b |
-| static IR drop, top | 2.5% | sign-off passes; own analysis 2.00% VDD, 1.31% VSS with the bump model (rc1-top-a) | sign-off passes (rc1-top-b4; 0.678% VDD, 0.751% VSS in a run with --only); own analysis 1.498% VDD, 1.457% VSS | sign-off ir; ir-top, rc1-top-a, rc1-top-b4 |
-| static IR drop, both levels | 3% per rail | 2.45% VDD, 1.72% VSS (rc1-slice-a and rc1-top-a) | 1.84% VDD, 1.95% VSS (rc1-slice-b and rc1-top-b4) | ir-slice and ir-top added |
-| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included, rc1-top-a) in both modes | slice 3,596 pins (rc1-slice-b); top 21,738 pins (rc1-top-b4) | scan-enable-slice, scan-enable-top |
-| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included, rc1-top-a) | slice 3,388 flops (rc1-slice-b); top not run | scan-sim-slice, scan-sim-top |
-| routing, DRC, LVS | clean | clean at both levels | clean at both levels (rc1-slice-b, rc1-top-b4) | sign-off runs |
+| static IR drop, slice | 0.5% | sign-off 0.450% VDD, 0.411% VSS; own analysis 0.448%, 0.411% at the workload's activity | sign-off 0.338%, 0.497%; own 0.337%, 0.495% | sign-off ir; ir-slice |
+| static IR drop, top | 2.5% | sign-off 0.668%, 0.740%; own analysis with the bump model 1.611%, 1.308% | sign-off 0.678%, 0.751%; own 1.481%, 1.409% | sign-off ir; ir-top |
+| static IR drop, both levels | 3% per rail | 2.06% VDD, 1.72% VSS (own analyses added) | 1.82%, 1.90% | ir-slice and ir-top added |
+| power | (reported) | slice 62.2 mW, top 273.7 mW at TT on the workload run | 63.1 mW, 277.6 mW | sign-off power |
+| scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included) in both modes | slice 3,596, top 21,738 | scan-enable-slice, scan-enable-top |
+| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included) | slice 3,388 flops; top see runs/release_build_rc2.rst | scan-sim-slice, scan-sim-top |
+| routing, DRC, LVS | clean | clean at both levels | clean at both levels | sign-off runs |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
-| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | slice: FLOORPLAN MATCH, and sign-off's frozen check passes (rc1-slice-b against rc1-slice-a); top: sign-off's frozen check passes (rc1-top-b4 against rc1-top-a), own comparison FLOORPLAN DIFFER on 9 items, all in the grid along the slices' north edge (pending; the flow copies A's grid into B's top from commit 37ff904 on, not yet built) | floorplan comparison, sign-off frozen; runs/floorplan_compare_rev_b_*.txt |
-| sign-off | SIGNOFF PASS at every level | slice PASS (rc1-slice-a with the release bars; pass-slice-19), top PASS (pass-top-18); rc1-top-a PASS with the release bars (30 checks, +5.2 ps, +4.8 ps) | slice PASS (rc1-slice-b, release bars); top PASS (rc1-top-b4, release bars, 31 checks, +6.7 ps, +4.4 ps) | runs/signoff_*.txt, runs/release_build_rc1.rst |
+| floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | FLOORPLAN MATCH at both levels; sign-off's frozen check passes at both | floorplan-compare-rev-b, sign-off frozen |
+| sign-off | SIGNOFF PASS at every level | slice and top PASS with the release bars | slice and top PASS with the release bars | runs/signoff_*_rc2.txt |
 
 `make -j4 signoff NUM_CORES=8` builds both revisions side by side at 8
-threads a layout run. Each level is signed off once, with the release bars;
-the slice's run (4 threads) goes beside the top's layout, and the top's
-(8 threads) follows it. `RELEASE=0 SIGNOFF_FLAGS=--record` gives plain
-runs that renew runs/signoff.csv instead. In run rc1 on this machine's 15
-cores each slice took 83 minutes from synthesis to its final database,
-revision A's top 2 hours 45 minutes more (its stopped ECO left out, the
-ECO that ran again 50 minutes) and revision B's top about 3 hours 50
-minutes (a global route of 103 minutes and an ECO of 110 minutes in two
-sessions); the slices' sign-off runs took 29 and 39 minutes at 4 threads
-and the top's 45 minutes at 8. From these stage times the whole of it
-should end in about 6 hours, bound by revision B's top, whose ECO with the
-clock trim and repeater took 117 minutes in rc1-top-b4 (one restart). It
-has not yet run to its end in one go (runs/release_build_rc1.rst).
+threads a layout run; each level is signed off once, with the release
+bars, the slice's run (4 threads) beside the top's layout and the top's (8
+threads) after it, and the own checks run beside the top's sign-off.
+`RELEASE=0 SIGNOFF_FLAGS=--record` gives plain runs that renew
+runs/signoff.csv instead. From the stage times of rc2 it takes about 5
+hours 20 minutes on this machine's 15 cores, bound by revision B's top
+(slice 68 minutes, views 7, top 170, its views 15, sign-off 56); rc2 was
+stopped and resumed at several commits, so that figure is a sum of stage
+times, not one measured run.
 
 ## Status
 
 Closed:
+- release 1.0 (above): both revisions signed off at both levels with the
+  release bars from one build at one commit's inputs, revision B's
+  floorplan matching revision A's, and the hand-off views built for each
+  level and revision (`make handoff`)
 - specification, interface and design review table (doc/), with revision
   B's section settled by a review (rows 22 to 41) and two faults that the
   revision B lifecycle model found (rows 42 and 43); rows 44 to 48 from the
@@ -142,25 +127,15 @@ Closed:
   outputs) with both outlines derived in the specification (slice 95.04 x
   156.06 um, top 410.29 x 206.82 um)
 - top-level bench with a reference model, runs passing under `signoff`,
-  mutants meeting their bars and coverage at 100% at both levels; coverage
+  mutants meeting their bars and coverage over 99% at both levels; coverage
   runs in CI from the freeze on
 - two Murphi models of the tag lifecycle, all four runs passing (`make model`)
 - constraints for both levels in modes func and shift; the scan data ports
   are out of the top's func-mode timing, proved by the scan enable check
-- revision A at both levels: the slice SIGNOFF PASS on pass-slice-19's
-  layout, the top SIGNOFF PASS on pass-top-18 (levels against that slice
-  run), both run on the RTL and bench of commit 4ef4747; the own checks on
-  pass-top-18 (flat timing, scan shift, scan enable, IR at both levels)
-  pass, apart from the clock skew and strip utilization targets below; the
-  slice rebuilt from a clean clone (rc1-slice-a) is the same layout and
-  passes sign-off with the release bars, and so does the top rebuilt on it
-  (rc1-top-a, 30 checks), whose own checks pass with the same two
-  exceptions
-- revision B's slice: rc1-slice-b passes sign-off with the release bars
-  (30 checks, IR 0.497% against 0.5%), its floorplan matches revision A's,
-  and its own checks pass (scan shift 3,388 flops, scan enable 3,596 pins,
-  IR 0.337% and 0.495% at the workload's activity) apart from the clock
-  skew and utilization targets
+- revision B (completion timeout) as a patch in eco/ (`make rev-b-rtl`,
+  `signoff ... -D rev=b`): bench with five timeout runs (test=timeout_drain
+  kept out of the sign-off set), coverage and mutants pass at both levels;
+  `make model REV=b` passes
 - the ECO: Vt swaps, sizing, useful skew, hold in every mode and corner, a
   second hold pass on its own route, slew repair with driver sizing and a
   clock pin bound per level, and a restart in a new session that leaves
@@ -174,77 +149,58 @@ Closed:
   gates of more than 16 registers split in the slice, fed pins measured and
   corrected, and at the top regional trees from the slices' trunk with
   every ungated gate fed from the tap that puts its registers on the mean;
-  in the slice a clock pin over its slew limit after global route sends the
-  stage through a second, clock-first route
+  in revision B's top the trunk gets a repeater wherever a trunk buffer
+  stands more than 100 um from its driver (the trunk net across the
+  completion table's SRAM had gone around it); at both levels a clock pin
+  over its slew limit after global route sends the stage through a
+  second, clock-first route
 - the top's power grid sized for its current (M8 and M9 as dense as the
-  kit's deck allows), and the top's hand-off abstract closed below its pin
-  bands
+  kit's deck allows), revision B's top on revision A's grid, and the
+  top's hand-off abstract closed below its pin bands
 - own checks, each seen to fail on a bad input: scan shift simulation,
-  four-state simulation, flat timing, IR drop, targets, scan enable, clock
-  report, floorplan comparison
-- revision B (completion timeout) as a patch in eco/ (`make rev-b-rtl`,
-  `signoff ... -D rev=b`): bench with five timeout runs (test=timeout_drain
-  kept out of the sign-off set), coverage and mutants pass at both levels;
-  `make model REV=b` passes
-- `make signoff`, which builds both revisions at both levels, the hand-off
-  views (with the shift-mode SDC), a release run of sign-off at each level
-  (the slice's beside the top's layout) and the own checks; its sign-off
-  step ran once on its own (`make signoff-slice-run` on rc1-slice-a, SIGNOFF
-  PASS with the release bars in 35 minutes at 4 threads)
+  four-state simulation, IR drop, targets, scan enable, clock report,
+  floorplan comparison
 
 Open (signoff/pending and below):
-- revision B's top: rc1-top-b4 is signed off, but its hand-off views and
-  the own scan shift check have not been run on it, and its own floorplan
-  comparison against revision A's top reads FLOORPLAN DIFFER on 9 items,
-  all in the grid along the slices' north edge (the M6 straps at
-  y = 157.35 and 156.97 um cut around revision B's slice wires, two M7
-  straps jogging round the cuts, and 4 pin shapes of those straps at the
-  die edge). From commit 37ff904 on revision B's top copies revision A's
-  grid; no top has been built with it. rc1-top-b4's port skew margin is
-  1.5 ps at SS: the ECO's slew step put a buffer back in front of three
-  registers whose far-tap buffers the trim had taken out (from commit
-  cd806d2 on the trim keeps a buffer whose input slew is over 75% of the
-  clock pin bound; not yet built). It rests on rc1-slice-b (ECO of commit
-  75fc7cb) and on rc1-top-b2's tree and routes (commit 435093d), and its
-  global route still needs 5% of M4 and M6 kept back beside the completion
-  table's SRAM
+- the own flat timing of revision B's top (rc2-top-b): setup at SS
+  -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and the
+  completion queue's entries 6 and 4, where sign-off, timing the slices by
+  their Liberty views, reads +2.1 ps; the flat timing script prints
+  figures and has no verdict, and no bad input has been seen to fail it
+- slice 1's registers in revision A's top (rc2-top-a) see the edge
+  35.9 ps after the top registers they exchange paths with, against the
+  own 25 ps (its clock pin 402.6 ps at SS against 357.5 to 384.7 ps for
+  the other slices); revision B's top is within 13.7 ps
+- `make signoff` has not yet run to its end in one go; its length from
+  rc2's stage times is about 5 hours 20 minutes, over the five hours
+  asked
+- revision B's top scan shift run (the own check) had not finished when
+  these records were written
 - revision B's slice utilization: 55.5% routed, over the own check's band
   of 46% to 54%, which is revision A's; the requirements give about 54%
-- the release build from a clean clone: `make signoff` has not yet run to
-  its end in one go (rc1's release runs were started by hand; rc2 was
-  stopped twice for flow fixes, and its tops have not yet been built)
-- the top's grid along the slices' north edge follows the slice's own
-  wiring in its abstract: rc2-top-a's grid stage differs from rc1-top-a's
-  in its M6 straps there (VDD 105 shapes against 101), since rc2-slice-a's
-  ECO differs from rc1-slice-a's
-- release 1.0, which waits for a build of all four layouts from one
-  commit with revision B's top on revision A's grid
-- the ECO's own session reads the SDC before the parasitics, so its setup
-  swaps on port paths rest on a reference register chosen on unannotated
-  clock arrivals (off by up to 68 ps in rc1-top-b); its hold plans read
-  them in sign-off's order, but their reference register in shift mode
-  stood 4 ps from sign-off's on rc1-top-b3; it never buffers a port; its
-  second hold pass reroutes nets after its slew step with no second check
-  of clock pins (largest clock pin slew 118.3 ps at SS in rc1-top-a and
-  112.5 ps in rc1-top-b, both on clock gates; sign-off's clocks check, at
-  TT, passes on rc1-top-a)
-- the ECO changes since release build rc1 (port clock trim, clock
-  repeater, hold plans, the slice's second hold pass) change every level
-  in a new build: rc2's slices differ from rc1's (above) and pass; the
-  tops of such a build have not been finished
-- the own clock report's skew targets: slice 119.4 ps against 50 ps (with
-  the ECO's delayed clock pins), top 335.6 ps against 80 ps (rc1-top-a,
-  one register set 250 ps early by design)
-- the top's strip utilization (35.9% against 40% to 60% in rc1-top-a), the
+- the own clock report's skew targets: slice 119.4 ps (revision B 92.6 ps)
+  against 50 ps, with the ECO's delayed clock pins; top 336.8 ps and
+  341.3 ps against 80 ps, one register set 250 ps early by design
+- the top's strip utilization (36.5% and 37.6% against 40% to 60%), the
   strip's height being set by the domain tables
-- the top's hold buffers (8,265 from the flow in pass-top-18, 7,493 in
-  rc1-top-a, 10,387 in rc1-top-b)
-- revision B's slice passes IR by 0.003 points (0.497% against 0.5%)
+- the top's hold buffers (9,548 from the flow in rc2-top-a, 8,388 in
+  rc2-top-b)
+- revision B's slice passes IR by 0.003 points (0.497% against 0.5%) and
+  hold by 1.2 ps
+- the ECO's own session reads the constraints before the parasitics, so
+  its port budgets rest on a reference register chosen on unannotated
+  clock arrivals: in rc2-top-b that register read 703.3 ps against a mean
+  of 648.0 ps, and the ECO ended at -6.1 ps in its own timing where
+  sign-off reads +2.1 ps; it never buffers a port; its second hold pass
+  reroutes nets after its slew step with no second check of clock pins
+  (largest clock pin slew at SS 107.9 ps in rc2-top-a and 109.9 ps in
+  rc2-top-b, on clock gates; sign-off's clocks check, at TT, passes)
+- the top's grid along the slices' north edge follows revision A's slice
+  wiring in its abstract (rc2-top-a's grid differs from rc1-top-a's in its
+  M6 straps there); revision B's top copies revision A's grid
 - our own shift-mode timing (flat and per level) leaves the registers behind
   clock gates untimed, since a gate whose SE is held at 1 passes no rising
   edge in OpenSTA; sign-off times them, and so do the ECO's hold plans
-  from commit 98c241b on (they set each gate's SE to 0 before the
-  constraints)
 - the free-row search gives fewer than one ID a cycle when every free row
   lies in one bank, so req_in_ready can fall for want of a tag then
   (doc/design_review.rst)
@@ -260,6 +216,10 @@ Open (signoff/pending and below):
   a slice run given the build folder by an absolute path lists no GDS among
   its inputs, and the top's levels check then finds no run that judged the
   slice's GDS
+
+Earlier builds and their records: runs/release_build_rc1.rst (rc1, the
+first signed-off layouts of both revisions, among them rc1-top-b4 on a
+grid of its own), runs/closure_a*.rst and runs/top_pass*.rst.
 
 ## Tools
 
