@@ -498,8 +498,10 @@ STA ?= sta
 CHECK_INPUTS := flow/common/asap7.tcl signoff/pxt_slice.limits.toml signoff/mazama_pxt.limits.toml
 $(TOP)/reports/flat_timing.txt: $(TOP)/final.odb $(SLICE)/final.odb $(call sums,scripts/flat_timing.tcl constraints/mazama_pxt/func.sdc constraints/mazama_pxt/shift.sdc $(CHECK_INPUTS))
 	@mkdir -p $(@D) && rm -f $@.log
-	for run in func:slow func:fast shift:slow shift:fast; do \
-	  TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) FLAT_MODE=$${run%:*} FLAT_CORNER=$${run#*:} $(STA) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee -a $@.log; done
+	status=0; for run in func:slow func:fast shift:slow shift:fast; do \
+	  TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) FLAT_MODE=$${run%:*} FLAT_CORNER=$${run#*:} \
+	    $(STA) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee -a $@.log || status=1; done; \
+	echo "flat_timing.tcl exit status $$status" >> $@.log
 	mv $@.log $@
 # The IR report is kept whatever its verdict, with the script's exit status
 # as its last line, because the top's run reads the slice's power from it;
@@ -532,8 +534,19 @@ $(TOP)/reports/targets.txt: $(TOP)/final.odb $(call sums,scripts/check_targets.t
 	@mkdir -p $(@D)
 	CHECK_DB=$< SETTINGS=$(TOP_SETTINGS) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl 2>&1 | tee $@.log
 	mv $@.log $@
-.PHONY: flat-timing ir-slice ir-top targets-slice targets-top
+.PHONY: flat-timing flat-timing-faults ir-slice ir-top targets-slice targets-top
+# The flat timing report is kept whatever its verdict, with the exit
+# status of its four runs as its last line; flat-timing fails unless every
+# run passed. A setup uncertainty of 300 ps on every clock must fail it.
 flat-timing: $(TOP)/reports/flat_timing.txt
+	tail -n 1 $< | grep -qx 'flat_timing.tcl exit status 0'
+flat-timing-faults: $(TOP)/final.odb $(SLICE)/final.odb $(call sums,scripts/flat_timing.tcl constraints/mazama_pxt/func.sdc $(CHECK_INPUTS))
+	@mkdir -p $(TOP)/reports
+	status=0; TOP_DIR=$(TOP) SLICE_DIR=$(SLICE) FLAT_MODE=func FLAT_CORNER=slow FLAT_SETUP_UNCERTAINTY_PS=300 \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(TOP)/reports/flat_timing_fault.txt 2>&1 || status=$$?; \
+	test $$status -eq 1
+	grep -q '^FLAT FAIL: func slow: setup ' $(TOP)/reports/flat_timing_fault.txt
+	! grep -q '^Error' $(TOP)/reports/flat_timing_fault.txt
 ir-slice: $(SLICE)/reports/ir_drop.txt
 	tail -n 1 $< | grep -qx 'ir_drop.tcl exit status 0'
 ir-top: $(TOP)/reports/ir_drop.txt
@@ -661,7 +674,7 @@ SLICE_SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 RELEASE ?= 1
 SIGNOFF_RUN_FLAGS := $(if $(filter 1,$(RELEASE)),--release,$(SIGNOFF_FLAGS))
-OWN_CHECKS := scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults flat-timing ir-slice ir-top \
+OWN_CHECKS := scan-sim-slice scan-sim-top scan-sim-faults xprop xprop-faults flat-timing flat-timing-faults ir-slice ir-top \
   targets-slice targets-top scan-enable-slice scan-enable-top scan-enable-faults floorplan-compare-faults \
   clock-report-slice clock-report-top clock-report-flat
 OWN_CHECKS_b := floorplan-compare-rev-b

@@ -123,8 +123,19 @@ if {[llength $unannotated] || $partial} {
 }
 
 # constraints
+# FLAT_SETUP_UNCERTAINTY_PS, where set, replaces every clock's setup
+# uncertainty; the fault run (make flat-timing-faults) sets it so that the
+# check must fail.
 set ::clock_tree_built 1
 read_sdc $sdc
+if {[info exists ::env(FLAT_SETUP_UNCERTAINTY_PS)] && $::env(FLAT_SETUP_UNCERTAINTY_PS) ne ""} {
+  set uncertainty $::env(FLAT_SETUP_UNCERTAINTY_PS)
+  if {![string is double -strict $uncertainty] || $uncertainty < 0} {
+    error "FLAT_SETUP_UNCERTAINTY_PS must be a number of ps, not $uncertainty"
+  }
+  set_clock_uncertainty -setup $uncertainty [all_clocks]
+  puts "  setup uncertainty of every clock set to $uncertainty ps"
+}
 
 # unclocked registers
 # A register whose clock pin sees no rising edge starts and ends no path,
@@ -164,6 +175,8 @@ proc path_class {path_end} {
 
 set class_names {slice "inside a slice" crossing "between top and slice" top "top only"}
 set path_limit 10
+# The verdict: an endpoint under 0 ps of slack in either check fails the run.
+set verdict {}
 
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 \
@@ -193,6 +206,9 @@ foreach {check delay} {setup max hold min} {
     }
   }
 
+  if {[dict get $failing all] > 0} {
+    lappend verdict [format "%s %d endpoints (worst %.1f ps)" $check [dict get $failing all] [dict get $worst all]]
+  }
   puts "\n$check, worst path to each endpoint"
   puts [format "  %-22s %10s %12s %8s %10s" paths "WNS ps" "TNS ps" failing endpoints]
   foreach key {all slice crossing top} {
@@ -224,3 +240,10 @@ foreach {check delay} {setup max hold min} {
       -fields {fanout capacitance slew} -format full_clock_expanded
   }
 }
+
+puts ""
+if {[llength $verdict]} {
+  puts "FLAT FAIL: $mode $corner: [join $verdict {, }]"
+  exit 1
+}
+puts "FLAT PASS: $mode $corner"
