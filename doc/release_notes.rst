@@ -96,10 +96,12 @@ Changes since the first signed-off layouts (build rc1)
 Open in release 1.0
 ~~~~~~~~~~~~~~~~~~~
 
-- The own flat timing of revision B's top reads -0.9 ps of setup at SS on
-  two paths from slice 0's lk_resp_entry[23] into the completion queue,
-  where sign-off, timing the slices by their Liberty views, reads +2.1 ps;
-  the flat timing script reports figures and has no verdict of its own.
+- The own flat timing check fails on revision B's top: -0.9 ps of setup
+  at SS on two paths from slice 0's lk_resp_entry[23] into the completion
+  queue, where sign-off, timing the slices by their Liberty views, reads
+  +2.1 ps. The check passes on revision A's top in every mode and corner.
+  It gives its verdict from commit 12ad807 on, which changes no layout;
+  before, it printed figures only.
 - In revision A's top, slice 1's registers see the edge 35.9 ps after the
   top registers they exchange paths with, against the project's 25 ps.
 - The project's register skew targets (slice 50 ps, top 80 ps) are

@@ -328,7 +328,7 @@ The project's own checks (``make -k`` on each target of own-checks-run,
      - PASS, 3,388 flops; both faults fail
    * - scan shift, top
      - PASS, 8 chains, 19,519 flops (2,599 s)
-     - (running when this record was written)
+     - PASS, 8 chains, 20,649 flops (2,918 s)
    * - four-state simulation and its fault
      - XPROP PASS; the run without the AXI reset fails
      - the same
@@ -364,8 +364,13 @@ The project's own checks (``make -k`` on each target of own-checks-run,
 Revision B's flat miss is the path on which sign-off reads its worst
 setup (+2.1 ps with the slice's Liberty view): the slice's register
 lk_resp_entry[23] into entries 6 and 4 of the completion queue. The flat
-timing script prints figures and gives no verdict of its own, so the make
-target passes with it.
+timing script printed figures only, so the make target passed with it.
+From commit 12ad807 on each of its runs ends in FLAT PASS or FLAT FAIL,
+and make flat-timing fails unless all four pass; a run with 300 ps of
+setup uncertainty on every clock must fail (make flat-timing-faults). At
+that commit rc2-top-a passes in every mode and corner, rc2-top-b fails
+(FLAT FAIL: func slow: setup 2 endpoints (worst -0.9 ps)), and the fault
+run fails on both (19,295 and 19,910 endpoints).
 
 Under make -j2 the slice's scan shift check and its fault check each
 wrote the slice's chain order, and one read a file cut short (IndexError).
@@ -397,7 +402,3 @@ Not run or not checked
   named for it, and its sign-off runs and own checks were started by
   target (above). At commit ae259de ``make`` finds every layout stage of
   all four levels up to date.
-- Revision B's top scan shift was still running when this record was
-  written.
-- The flat timing script gives no verdict, and no bad input has been
-  seen to fail it.

@@ -36,7 +36,8 @@ tops from theirs at commit 82ec15c; the commits after them up to ae259de
 change no input of the slices' stages and only revision B's top's
 settings file, and at ae259de `make` finds every stage of the four
 layouts up to date. The slices' sign-off runs were made at 82ec15c, the
-tops' and the own checks at ae259de. Revision B's outlines, pins, pin
+tops' and the own checks at ae259de, and the flat timing check, which
+gives a verdict from commit 12ad807 on, again at 12ad807. Revision B's outlines, pins, pin
 order, macros, halos, blockages and power grid match revision A's at both
 levels (sign-off's frozen check, and the own comparison: FLOORPLAN MATCH,
 runs/floorplan_compare_rev_b_slice.txt and
@@ -50,9 +51,10 @@ tops' clock trunk and settings, the Makefile's dependencies, records and
 documents.
 
 What release 1.0 leaves open, each with its figure below and in
-signoff/pending: the own flat timing of revision B's top misses setup by
-0.9 ps between slice 0 and the completion queue (sign-off, with the
-slice's Liberty view, reads +2.1 ps on the same path); slice 1's registers
+signoff/pending: the own flat timing check fails on revision B's top,
+whose setup misses by 0.9 ps between slice 0 and the completion queue
+(sign-off, with the slice's Liberty view, reads +2.1 ps on the same
+path); slice 1's registers
 in revision A's top see the edge 35.9 ps after the top registers they talk
 to, against the own 25 ps; the own register skew targets; the top's strip
 utilization and revision B's slice utilization; and `make signoff` has
@@ -93,7 +95,7 @@ unless another run is named.
 | static IR drop, both levels | 3% per rail | 2.06% VDD, 1.72% VSS (own analyses added) | 1.82%, 1.90% | ir-slice and ir-top added |
 | power | (reported) | slice 62.2 mW, top 273.7 mW at TT on the workload run | 63.1 mW, 277.6 mW | sign-off power |
 | scan enable held by the mode | every SE pin constant | slice 3,415 pins, top 20,531 (slices included) in both modes | slice 3,596, top 21,738 | scan-enable-slice, scan-enable-top |
-| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included) | slice 3,388 flops; top see runs/release_build_rc2.rst | scan-sim-slice, scan-sim-top |
+| scan chains | shift through every chain | slice 3,224 flops; top 8 chains, 19,519 flops (slices included) | slice 3,388 flops; top 8 chains, 20,649 flops | scan-sim-slice, scan-sim-top |
 | routing, DRC, LVS | clean | clean at both levels | clean at both levels | sign-off runs |
 | four-state simulation | no unknown control output after reset | pass | pass | make xprop |
 | floorplan of revision B | outlines, pins, macros and grid as revision A | (reference) | FLOORPLAN MATCH at both levels; sign-off's frozen check passes at both | floorplan-compare-rev-b, sign-off frozen |
@@ -158,15 +160,18 @@ Closed:
   kit's deck allows), revision B's top on revision A's grid, and the
   top's hand-off abstract closed below its pin bands
 - own checks, each seen to fail on a bad input: scan shift simulation,
-  four-state simulation, IR drop, targets, scan enable, clock report,
-  floorplan comparison
+  four-state simulation, flat timing (with 300 ps of setup uncertainty on
+  every clock), IR drop, targets, scan enable, clock report, floorplan
+  comparison
 
 Open (signoff/pending and below):
-- the own flat timing of revision B's top (rc2-top-b): setup at SS
-  -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and the
-  completion queue's entries 6 and 4, where sign-off, timing the slices by
-  their Liberty views, reads +2.1 ps; the flat timing script prints
-  figures and has no verdict, and no bad input has been seen to fail it
+- the own flat timing check fails on revision B's top (rc2-top-b): setup
+  at SS -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and
+  the completion queue's entries 6 and 4, where sign-off, timing the
+  slices by their Liberty views, reads +2.1 ps; the check had printed
+  figures only, and gives its verdict from commit 12ad807 on (FLAT FAIL
+  at func, SS on rc2-top-b, FLAT PASS in every mode and corner on
+  rc2-top-a)
 - slice 1's registers in revision A's top (rc2-top-a) see the edge
   35.9 ps after the top registers they exchange paths with, against the
   own 25 ps (its clock pin 402.6 ps at SS against 357.5 to 384.7 ps for
@@ -174,8 +179,6 @@ Open (signoff/pending and below):
 - `make signoff` has not yet run to its end in one go; its length from
   rc2's stage times is about 5 hours 20 minutes, over the five hours
   asked
-- revision B's top scan shift run (the own check) had not finished when
-  these records were written
 - revision B's slice utilization: 55.5% routed, over the own check's band
   of 46% to 54%, which is revision A's; the requirements give about 54%
 - the own clock report's skew targets: slice 119.4 ps (revision B 92.6 ps)
