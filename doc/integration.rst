@@ -475,7 +475,8 @@ rc2-slice-b and rc2-top-b).
 * In revision A's top (rc2-top-a) slice 1's registers see the edge
   35.9 ps after the top registers they exchange paths with, against the
   project's 25 ps; its clock pin reads 402.6 ps at SS against 357.5 to
-  384.7 ps for the other slices.
+  384.7 ps for the other slices, because a domain-table SRAM's clock
+  buffer hangs on the net that feeds slice 1's trunk leaf.
 * Clock skew against the project's own targets (the specification,
   section Clock tree), while sign-off's clocks checks pass: 119.4 ps over
   the slice's registers at SS (302.4 to 421.8 ps) against 50 ps, eight

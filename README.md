@@ -175,7 +175,10 @@ Open (signoff/pending and below):
 - slice 1's registers in revision A's top (rc2-top-a) see the edge
   35.9 ps after the top registers they exchange paths with, against the
   own 25 ps (its clock pin 402.6 ps at SS against 357.5 to 384.7 ps for
-  the other slices); revision B's top is within 13.7 ps
+  the other slices); revision B's top is within 13.7 ps. The databases
+  show why: the tree stage hooked a domain-table SRAM's clock buffer onto
+  the last net of slice 1's delay chain, which feeds slice 1's trunk leaf
+  (its tap search leaves out the trunk's nets but not the delay chains')
 - `make signoff` has not yet run to its end in one go; its length from
   rc2's stage times is about 5 hours 20 minutes, over the five hours
   asked
