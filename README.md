@@ -46,9 +46,10 @@ doc/release_notes.rst; the build's record is runs/release_build_rc2.rst,
 and the sign-off records runs/signoff_pxt_slice_rc2.txt,
 runs/signoff_pxt_slice_b_rc2.txt, runs/signoff_mazama_pxt_rc2.txt and
 runs/signoff_mazama_pxt_b_rc2.txt. CI ran `.ci/run` on a clean checkout of
-commit 14a0441 and passed in 1,525 s; the commits after it change the
-tops' clock trunk and settings, the Makefile's dependencies, records and
-documents.
+commit 14a0441 and passed in 1,525 s, and `.ci/run` on a clean clone of
+commit 310f90b with an empty HOME passed on this machine; the commits
+after it change the flat timing check (which `.ci/run` does not run),
+records and documents.
 
 What release 1.0 leaves open, each with its figure below and in
 signoff/pending: the own flat timing check fails on revision B's top,
