@@ -326,7 +326,11 @@ $(eval $(call top_stage,4_1_cts,$(TOP)/3_4_detail_place.odb,flow/common/cts.tcl,
 $(eval $(call top_stage,5_1_global_route,$(TOP)/4_1_cts.odb,flow/common/global_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_2_detail_route,$(TOP)/5_1_global_route.odb,flow/common/detail_route.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,5_3_eco,$(TOP)/5_2_detail_route.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh flow/common/port_clock_trim.tcl $(TOP_ROUTE_INPUTS),bash flow/common/eco_attempts.sh))
-$(eval $(call top_stage,5_4_fill,$(TOP)/5_3_eco.odb,flow/common/fill.tcl,$(TOP_ROUTE_INPUTS)))
+# The port clock stage times the ECO's layout as sign-off does, trims late
+# port registers' clock, and writes the constraints for a second ECO pass.
+$(eval $(call top_stage,5_3_1_port_clock,$(TOP)/5_3_eco.odb,flow/common/port_clock_stage.tcl,flow/common/extract.tcl flow/common/port_clock_trim.tcl $(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stage,5_3_2_eco,$(TOP)/5_3_1_port_clock.odb,flow/common/eco.tcl,flow/common/extract.tcl flow/common/hold_plan.tcl flow/common/eco_attempts.sh flow/common/port_clock_trim.tcl flow/mazama_pxt/eco_pass_settings.tcl $(TOP_ROUTE_INPUTS),env SETTINGS=flow/mazama_pxt/eco_pass_settings.tcl STAGE_SDC=$(TOP)/5_3_1_port_clock.sdc bash flow/common/eco_attempts.sh))
+$(eval $(call top_stage,5_4_fill,$(TOP)/5_3_2_eco.odb,flow/common/fill.tcl,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stage,final,$(TOP)/5_4_fill.odb,flow/common/final.tcl,$(TOP_ROUTE_INPUTS)))
 
 # mazama_pxt: reports and the early check
@@ -408,7 +412,7 @@ handoff: $(HANDOFF)
 
 .PHONY: top-views top-synth top-floorplan top-pins top-tables top-tapcell top-pdn top-scan-swap \
   top-global-place top-scan-stitch top-repair-design top-place top-cts top-global-route top-detail-route \
-  top-eco top-fill top-final top-gds top-final-report top-report top-early top-clean
+  top-eco top-port-clock top-eco-pass top-fill top-final top-gds top-final-report top-report top-early top-clean
 top-views: $(TOP_SLICE_VIEWS)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP)/2_1_floorplan.odb
@@ -425,6 +429,8 @@ top-cts: $(TOP)/4_1_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-detail-route: $(TOP)/5_2_detail_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-port-clock: $(TOP)/5_3_1_port_clock.odb
+top-eco-pass: $(TOP)/5_3_2_eco.odb
 top-fill: $(TOP)/5_4_fill.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
