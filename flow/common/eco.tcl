@@ -395,6 +395,15 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4_ASAP7_75t_L
 set hold_buffer_fast_ps 10.0
 set hold_buffer_slow_ps 35.0
+
+# An endpoint that no setup check reaches reads a slack of about 1e30 ps
+# and takes every buffer that it wants. In revision B's top of build rc3
+# such an endpoint stopped the stage, since int() cannot hold that count.
+proc setup_allows {wanted setup} {
+  global setup_margin hold_buffer_slow_ps
+  set allowed [expr {floor(($setup - $setup_margin) / $hold_buffer_slow_ps)}]
+  return [expr {max(0, int(min($wanted, $allowed)))}]
+}
 # Vt swaps before the plans
 # Swaps change no placement or wire, so they come first, and the hold and
 # skew plans below time the swapped cells.
@@ -773,8 +782,7 @@ if {$hold_repair} {
     }
     set wanted [expr {int(ceil(($hold_margin - $slack) / $hold_buffer_fast_ps))}]
     set setup [get_property $pin slack_max]
-    set allowed [expr {int(floor(($setup - $setup_margin) / $hold_buffer_slow_ps))}]
-    set count [expr {max(0, min($wanted, $allowed))}]
+    set count [setup_allows $wanted $setup]
     if {$count < $wanted} {
       puts [format "eco: %s misses hold by %.1f ps, setup slack %.1f ps allows %d of %d buffers" \
         $pin_name $slack $setup $count $wanted]
@@ -1008,8 +1016,7 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
       continue
     }
     set wanted [expr {int(ceil(($hold_margin - $slack) / $hold_buffer_fast_ps))}]
-    set allowed [expr {int(floor(([get_property $pin slack_max] - $setup_margin) / $hold_buffer_slow_ps))}]
-    set count [expr {max(0, min($wanted, $allowed))}]
+    set count [setup_allows $wanted [get_property $pin slack_max]]
     if {$count > 0} {
       lappend route_hold_plan [list $pin_name $count]
     }
