@@ -305,6 +305,17 @@ without an access point restarts the stage, in a session of its own, with
 that pin left without ECO buffers and the wires of its cell's signal nets
 removed, so that the router looks for the pin's access again.
 
+The ECO reads its constraints before its parasitics, so the register that
+its port budgets count from is chosen on unannotated arrivals and can stand
+a few picoseconds off the one that sign-off chooses. At the top two more
+stages follow it. The port clock stage reads the parasitics first, as
+sign-off does, measures the core reset register apart from the mean (it
+is set early by design), and takes single-load buffers out of the clock
+branches of port registers that stand more than 40 ps after the mean
+register, as long as no port register then stands more than 42 ps before
+it. It writes the constraints with the reference registers chosen on the
+trimmed layout, and the ECO then runs once more on that layout with them.
+
 At the top, each loaded slice output gets a buffer at its pin in the
 repair stage, so that the slice's timing model sees a short load. In the
 slice, a clock pin over its slew limit after the first global route sends

@@ -64,5 +64,5 @@ rc2-top-a,82ec15c,mazama_pxt,GDS,8.4,0.0,5.2,0,0 router markers after the ECO; s
 rc2-top-b,82ec15c,mazama_pxt (revision B),GDS,2.1,0.0,4.5,0,0 router markers after the ECO; sign-off routing and DRC clean,55887,30.4,"release build rc2 (clean clone, 8 threads), on revision A's grid (copied at the grid stage), tree stage on at commit 82ec15c with three trunk repeaters (trunk_repeater_um 100) on rc2-slice-b's views: tree 628 s (mean register 626.7 ps); global route no overflow after 40 iterations and no clock pin over its limit, -151.0 ps before repair, -13.9 ps and hold +10.0 ps at FF after round 3 (2848 s); detailed route no marker (1718 s); ECO port clock trim (3 buffers), one restart on a pin without an access point, 534 hold and skew buffers, 4 cells for slew, 69 hold buffers after its route, -6.1 ps in its own timing (constraints read before the parasitics: reference register 703.3 ps against the 648.0 ps mean) (3939 s); final report func SS setup +2.1 ps, hold +4.5 ps at FF, 8388 flow hold buffers, SLVT 11.3%; sign-off with the release bars at commit ae259de (8 threads, 56 minutes): SIGNOFF PASS, 31 checks, frozen among them (setup +2.1 ps, hold +4.5 ps, port skew 33.5 ps at SS, clock pin slew 45.8 ps at TT, 277.6 mW, IR 0.678%/0.751%, mutants 27 of 30 and 19 of 20, lines 99.88%); own floorplan comparison against rc2-top-a and rc2-slice-b against rc2-slice-a: FLOORPLAN MATCH at both levels; own flat timing: setup at SS -0.9 ps between slice 0 and the completion queue (2 endpoints, pending), +5.5 ps inside the slices, +11.2 ps top only; hold at FF +4.4/+16.1/+4.5 ps; shift met; IR 1.481%/1.409%; scan enable 21738 pins; strip 37.6% (pending); register skew 341.3 ps (pending)"
 rc3-slice-a,fc7dcf9,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO route; sign-off routing and DRC clean,26407,52.1,"build rc3 in this checkout's build folder (8 threads), the slice again from synthesis after pxt_pkg gained the DMWr constants (commit fc7dcf9; no other slice file changed); sign-off with the release bars at commit 8f6abd7 (4 threads, about 38 minutes beside the tops' layout): SIGNOFF PASS, 29 checks, the figures of rc2-slice-a (setup +11.4 ps, hold +5.8 ps, 62.2 mW); own checks: scan shift 3224 flops and its faults fail, IR 0.448%/0.411%, targets pass, scan enable 3415 pins, four-state pass and its fault fails; register skew 119.4 ps (pending)"
 rc3-slice-b,fc7dcf9,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,28467,55.5,"build rc3 in this checkout's build folder (8 threads), the slice again from synthesis after pxt_pkg gained the DMWr constants (commit fc7dcf9); sign-off with the release bars at commit 8f6abd7 (4 threads): SIGNOFF PASS, 30 checks, frozen among them, the figures of rc2-slice-b (setup +5.4 ps, hold +1.2 ps, 63.1 mW); own checks: scan shift 3388 flops and its faults fail, IR 0.337%/0.495%, scan enable 3596 pins, four-state pass and its fault fails; utilization 55.5% (pending), register skew 92.6 ps (pending)"
-rc3-top-a,fc7dcf9,mazama_pxt,GDS,-4.7,-14.7,,0,0 router markers after the ECO,,,"build rc3 in this checkout's build folder (8 threads), from synthesis on rc3-slice-a's views: tree 670 s, global route +4.5 ps setup and +10.5/+9.6 ps hold at SS/FF after round 2 (5070 s), detailed route no marker (2258 s), ECO +5.1 ps in its own timing, 187 hold endpoints, 4 clock pins and 40 hold buffers after its route (6883 s); sign-off --only placement,structure,crossings,equiv,parasitics,slack,corners,electrical,clocks,sdc,constrained,exceptions at commit 46c38e6: slack fails setup func SS -4.7 ps on 4 endpoints (cpl_in_valid into u_cpl_path.u_input.u_gate.u_icg/ENA); clocks fails port skew on 21 port registers (worst u_req_path.u_queue.entry_valid[3] 78.6 ps at SS against 47.2 ps); placement, structure, crossings, equiv, parasitics, electrical, corners, sdc, constrained and exceptions pass; not signed off, own checks not run"
-rc3-top-b,fc7dcf9,mazama_pxt (revision B),detailed route,-55.5,,,0,0 markers after detailed route,,,"build rc3 (8 threads), on revision A's grid, from synthesis on rc3-slice-b's views: tree 2111 s, global route -158.4 ps before repair and -84.7 ps at SS after round 3 on u_clkrst.u_axi_gate.u_icg/ENA (9352 s), detailed route no marker (2882 s); setup at SS as read at the ECO's start; the ECO was stopped before its end; not signed off"
+rc3-top-a,671c550,mazama_pxt,GDS,12.0,0.0,4.8,0,0 router markers after each ECO route; sign-off routing and DRC as in its verdict,54105,36.2,"build rc3 in this checkout's build folder (8 threads): first ECO +5.1 ps in its own timing (6883 s), sign-off timing alone then -4.7 ps (cpl_in_valid into u_cpl_path.u_input.u_gate.u_icg/ENA) and port skew 78.6 ps on 21 port registers; port clock stage (commit dfc0c55) -2.5 ps before and -15.4 ps after taking 3 clock buffers out of region 1, worst port register 35.3 ps (1566 s); second ECO pass +6.0 ps, 94 hold and skew buffers and 8 after its route (5453 s); sign-off with the release bars at commit 671c550: SIGNOFF PASS, 30 checks, setup +12.0 ps and hold +4.8 ps; own checks: flat timing passes (func SS +17.0/+11.8/+12.0 ps inside slices/between/top, hold FF +7.6/+19.4/+5.1 ps), slices against top -9.2 to +20.1 ps (within 25), register skew 292.8 ps (pending), strip utilization 36.2% (pending); scan shift 8 chains 19519 flops PASS, scan enable 20531 pins PASS, own IR 1.559% VDD / 1.370% VSS"
+rc3-top-b,671c550,mazama_pxt (revision B),ECO,-24.1,,,0,0 router markers after the first ECO route,,,"build rc3 (8 threads), on revision A's grid: tree 2111 s, global route -84.7 ps at SS on u_clkrst.u_axi_gate.u_icg/ENA (9352 s), detailed route no marker (2882 s); first ECO stopped at its hold plan on an int overflow (two AXI slave scan inputs with no setup check), mended in commit 671c550; with it the first ECO ended at -24.1 ps at SS in its own timing after 697 hold endpoints and one restart; port clock stage took 2 buffers out of region 1 (worst late port register 82.6 ps), leaving u_cpl_path.u_queue.g_entry[3].u_data.q[94] 56.5 ps early (120% of the bound); second ECO pass not finished; not signed off"

@@ -1,18 +1,18 @@
 name,figure,value
 mazama_pxt,bench_cpl_accept_pct,100
-mazama_pxt,bench_cycles,11138
+mazama_pxt,bench_cycles,11206
 mazama_pxt,bench_req_accept_pct,100
 mazama_pxt,cell_area_um2,7191.45
 mazama_pxt,core_area_um2,84856.6
 mazama_pxt,die_area_um2,84856.6
 mazama_pxt,excepted_endpoints,24
 mazama_pxt,exceptions,12
-mazama_pxt,hold_slack_ns,0.005894
+mazama_pxt,hold_slack_ns,0.004839
 mazama_pxt,max_delays_ns,0.943
 mazama_pxt,period_ns,0.943
-mazama_pxt,power_mw,273.423
-mazama_pxt,setup_slack_ns,0.007799
-mazama_pxt,synth_cells,42012
+mazama_pxt,power_mw,273.505
+mazama_pxt,setup_slack_ns,0.012007
+mazama_pxt,synth_cells,41818
 mazama_pxt,timed_endpoints,28610
 mazama_pxt,wire_length_um,405071
 mazama_pxt-b,bench_cpl_accept_pct,100

@@ -38,12 +38,15 @@ RTL before the mends.
 |---|---|---|
 | revision A, slice | rc3-slice-a | SIGNOFF PASS with the release bars, 29 checks, +11.4 ps setup and +5.8 ps hold (rc2's figures) |
 | revision B, slice | rc3-slice-b | SIGNOFF PASS with the release bars, 30 checks, +5.4 ps and +1.2 ps (rc2's figures) |
-| revision A, top | rc3-top-a | routed, ECO done (+5.1 ps setup at SS in its own timing), GDS and views built; not signed off: sign-off's timing checks alone (`--only`, commit 46c38e6) fail setup in func mode at SS by 4.7 ps on 4 endpoints (cpl_in_valid into the completion input stage's clock gate enable) and the port skew bound on 21 port registers (worst 78.6 ps against 47.2 ps at SS, a valid flop of the request output queue), with sdc, constrained, exceptions, crossings, equivalence, structure, placement, parasitics, electrical and corners passing |
-| revision B, top | rc3-top-b | detailed route with no marker; -84.7 ps setup at SS after global route and -55.5 ps at the ECO's start; the ECO was stopped |
+| revision A, top | rc3-top-a | SIGNOFF PASS with the release bars, 30 checks, setup +12.0 ps and hold +4.8 ps (runs/signoff_mazama_pxt_rc3.txt); own checks: flat timing, scan shift (19,519 flops), scan enable and IR (1.559% and 1.370%) pass, slices within 20.1 ps of their top partners; register skew 292.8 ps and strip utilization 36.2% stay pending |
+| revision B, top | rc3-top-b | first ECO -24.1 ps of setup at SS in its own timing (it had stopped on an overflow in its hold plan, mended in commit 671c550); port clock stage took 2 buffers out, then found a completion queue register 56.5 ps early at SS against 47.2 ps, which its trim cannot mend; the second ECO pass was still running when this was written; not signed off |
 
 The slices' sign-off ran at commit 8f6abd7 and the tops' layouts from the
-files of commit fc7dcf9; runs/runs.csv and runs/rtl_mends_rc3.rst hold the
-details. The picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a
+files of commit fc7dcf9 through their first ECO; the tops' port clock stage
+and second ECO pass (new after the first ECO, runs/top_eco_rc3.rst) ran
+from the files of commit 671c550, and rc3-top-a's sign-off at commit
+671c550 (figures in runs/signoff.csv recorded by a run with --record --only at the same commit). runs/runs.csv, runs/rtl_mends_rc3.rst and
+runs/top_eco_rc3.rst hold the details. The picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a
 (made by flow/common/layout_image.py).
 
 ## Release 1.0
@@ -182,7 +185,11 @@ Closed:
   late clock branches where a port register is over sign-off's port skew
   bound, and halves a clock net of one load that runs more than 150 um;
   its hold plans read the parasitics before the constraints and time the
-  registers behind clock gates that a mode holds open
+  registers behind clock gates that a mode holds open; at the top a port
+  clock stage then times the layout as sign-off does (reference registers
+  chosen on the parasitics, the early core reset register measured apart)
+  and trims late port branches, and a second ECO pass runs with its
+  constraints
 - clock trees built from the floorplan: gates clustered like registers,
   gates of more than 16 registers split in the slice, fed pins measured and
   corrected, and at the top regional trees from the slices' trunk with
@@ -201,15 +208,17 @@ Closed:
   comparison
 
 Open (signoff/pending and below):
-- build rc3's tops, of the mended RTL, are not signed off (above); until
-  they are, the signed-off layouts are release 1.0's, which carry the
+- revision B's top of the mended RTL is not signed off (below); until it
+  is, the signed-off revision B layouts are release 1.0's, which carry the
   three faults
-- revision B's top in rc3 ended its global route at -84.7 ps of setup at
-  SS, on the clk_axi clock gate's enable (u_clkrst.u_axi_gate.u_icg/ENA),
-  against -13.9 ps in rc2, and read -55.5 ps at its ECO's start; the ECO
-  was stopped before its end
-- CI with both revisions has not yet been timed as a whole; from its steps
-  it takes 28 to 31 minutes, over the 20 minutes aimed at
+- revision B's top in rc3 (rc3-top-b) is not signed off: after its first
+  ECO it misses setup at SS by 24.1 ps in the ECO's own timing, mostly on
+  the completion queue's gate enables, whose clock pins hold at FF leaves
+  no room to delay, and a completion queue register stands 56.5 ps ahead
+  of the mean register at SS, against sign-off's 47.2 ps; its mean
+  register sees the edge at 693.4 ps against 645.9 ps in revision A's top
+- CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean
+  checkout of commit 50c23e9 passed in 2,137 s
 - the own flat timing check fails on revision B's top (rc2-top-b): setup
   at SS -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and
   the completion queue's entries 6 and 4, where sign-off, timing the
@@ -290,9 +299,8 @@ which applies eco/rev_b.patch and runs the bench, coverage and mutants at
 both levels of both revisions under `signoff` (revision A on 8 threads and
 revision B with `-D rev=b` on 7, beside the layout steps), the slice flow
 through placement with the floorplan rules check, and the early constraint
-checks of both levels. From its steps, timed one by one on a loaded
-machine, we expect 28 to 31 minutes for the whole, over the 20 minutes
-aimed at. The whole script with both revisions has not yet been timed. `make all` builds the slice through
+checks of both levels. On a clean checkout of commit 50c23e9 it passed
+in 2,137 s on this machine, over the 20 minutes aimed at. `make all` builds the slice through
 placement, `make slice-final-report slice-gds` to GDS, `make handoff` the
 views of both levels, `make signoff` everything with the sign-off command
 and the own checks, and `make model` checks the Murphi models (`make model
