@@ -129,6 +129,67 @@ proc improve_rounds {move what} {
   return $changed
 }
 
+# Where the level sets eco_swap_endpoints, every endpoint still under the
+# margin then takes its own worst path in turn, worst first, since the
+# rounds above stop at the first path that offers nothing more. In revision
+# B's top of build rc3 that path, into a completion queue gate, was SLVT
+# throughout after the second pass, and sign-off found 53 endpoints under
+# 0 ps, among them paths with R and L cells. A change that costs hold,
+# lowers the worst setup slack, or leaves its endpoint no better is taken
+# back. The changed cells are returned.
+proc improve_endpoints {move what} {
+  global setup_margin
+  set names {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  set changed {}
+  set kept 0
+  foreach name $names {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports -quiet $name]
+    }
+    if {$endpoint eq ""} {
+      error "eco: endpoint $name not found"
+    }
+    # A path end goes with the timer's next query, so the worst slacks are
+    # read before the path is found.
+    set hold_before [sta::worst_slack -corner fast -min]
+    set setup_before [sta::worst_slack -corner slow -max]
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack_before [get_property $path slack]
+    if {$slack_before >= $setup_margin} {
+      continue
+    }
+    set moved [$move $path]
+    if {[llength $moved] == 0} {
+      continue
+    }
+    set slack_after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack]
+    set hold_lost [expr {[sta::worst_slack -corner fast -min] < min(0.0, $hold_before)}]
+    if {$hold_lost || [sta::worst_slack -corner slow -max] < $setup_before || $slack_after <= $slack_before} {
+      foreach {inst master} $moved {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      continue
+    }
+    incr kept
+    foreach {inst master} $moved {
+      if {$inst ni $changed} {
+        lappend changed $inst
+      }
+    }
+  }
+  puts [format "eco: %s on %d of %d endpoints under the margin, %d cells, setup %.1f ps" $what $kept \
+    [llength $names] [llength $changed] [sta::worst_slack -corner slow -max]]
+  return $changed
+}
+
 # Buffers in front of one pin, standing at its cell. The names given get a
 # number appended, so the instances returned are kept.
 proc buffer_pin {pin inst master count prefix index_name} {
@@ -504,6 +565,9 @@ if {[llength $trim] > 0 || [llength $repeaters] > 0} {
 }
 
 set swapped [llength [improve_rounds swap_path "to SLVT"]]
+if {[info exists eco_swap_endpoints] && $eco_swap_endpoints} {
+  incr swapped [llength [improve_endpoints swap_path "to SLVT"]]
+}
 if {$swapped > 0} {
   report_worst "after swaps"
 }
@@ -558,11 +622,94 @@ proc size_path {path} {
 set sized {}
 if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
   set sized [improve_rounds size_path "sized up"]
+  if {[info exists eco_swap_endpoints] && $eco_swap_endpoints} {
+    foreach inst [improve_endpoints size_path "sized up"] {
+      if {$inst ni $sized} {
+        lappend sized $inst
+      }
+    }
+  }
   puts "eco: [llength $sized] cells sized up"
   if {[llength $sized] > 0} {
     report_worst "after sizing"
   }
 }
+# repeaters on long signal wires
+# Where the level sets eco_repeater_wire_ps, a net on the worst path of an
+# endpoint still under the margin, whose wire takes more than that from
+# the path's driver to its load over more than eco_repeater_um, gets a
+# buffer halfway that drives the net's loads beyond the half. In revision
+# B's top of build rc3 the completion queue's gate enables missed by up to
+# 24.7 ps at SS after the second pass: their path from slice 0's lookup
+# status crossed 132 um from a BUFx12f to a NAND2 in 74.9 ps of wire,
+# and reached it with 224.9 ps of slew. The repeaters are placed and
+# routed with the hold and skew buffers below, and the hold rounds after
+# the ECO route time their faster paths.
+set repeater_master BUFx12f_ASAP7_75t_SL
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set signal_repeaters {}
+if {[info exists eco_repeater_wire_ps]} {
+  set planned_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set here [list $pin $arrival [get_property $pin direction]]
+      if {[llength $previous] == 0 || [lindex $previous 2] ne "output" || [get_property $pin direction] ne "input"} {
+        set previous $here
+        continue
+      }
+      lassign $previous driver_pin driver_arrival
+      set previous $here
+      set wire_ps [expr {$arrival - $driver_arrival}]
+      if {$wire_ps <= $eco_repeater_wire_ps} {
+        continue
+      }
+      set driver_cell [get_cells -quiet -of_objects $driver_pin]
+      set load_cell [get_cells -quiet -of_objects $pin]
+      if {$driver_cell eq "" || $load_cell eq ""} {
+        continue
+      }
+      set driver_inst [sta::sta_to_db_inst $driver_cell]
+      set load_inst [sta::sta_to_db_inst $load_cell]
+      if {[[$driver_inst getMaster] isBlock] || [[$load_inst getMaster] isBlock]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $planned_nets [$net getName]]} {
+        continue
+      }
+      lassign [inst_centre $driver_inst] x1 y1
+      lassign [inst_centre $load_inst] x2 y2
+      set span [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+      if {$span <= $eco_repeater_um} {
+        continue
+      }
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [inst_centre [$iterm getInst]] x y
+        if {(abs($x - $x1) + abs($y - $y1)) / double($dbu) > $span / 2.0} {
+          lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      dict set planned_nets [$net getName] 1
+      lappend signal_repeaters [list [get_full_name $pin] $far [expr {($x1 + $x2) / 2.0 / $dbu}] \
+        [expr {($y1 + $y2) / 2.0 / $dbu}]]
+      puts [format "eco: %s drives %s over %.1f um in %.1f ps of wire: repeater for %d loads" \
+        [get_full_name $driver_pin] [get_full_name $pin] $span $wire_ps [llength $far]]
+    }
+  }
+  puts "eco: [llength $signal_repeaters] repeaters on long signal wires"
+}
+
 if {$swapped > 0 || [llength $sized] > 0} {
   set plan_db [file rootname $::env(OUTPUT_DB)]_swapped.odb
   write_db $plan_db
@@ -654,6 +801,131 @@ if {$eco_skew_max_buffers > 0} {
   puts $file [join [dict keys $skew_need] "\n"]
   close $file
   puts "eco: [dict size $skew_need] registers and clock gates miss setup after the swaps"
+}
+
+# early port registers behind clock gates
+# Where the level sets eco_port_early_gates (a pattern of clock gate
+# names), the gates that match move together: each gets the same number of
+# delay buffers in front of its clock pin, the number (up to
+# eco_skew_max_buffers) that leaves the port registers nearest sign-off's
+# mean register arrival at each corner, measured as sign-off measures it
+# and with the mean moved by the group's share. Registers of the group that
+# feed each other keep their hold, since launch and capture move alike;
+# hold from outside the group and at the scan inputs is timed again by the
+# hold rounds after the ECO route. In revision B's top of build rc3 the
+# completion queue's eight entries (1,024 registers behind eight gates,
+# fed mostly by their neighbours) saw the edge up to 57.5 ps before the
+# mean at SS after the second pass, against sign-off's bound of 47.2 ps
+# (497 port registers over), and their gates' enables missed setup by up
+# to 24.7 ps; each gate alone had 19 to 28 ps of hold room at FF, at the
+# inputs from the entry above.
+set early_plan {}
+if {[info exists eco_port_early_gates]} {
+  # The constraints that a second pass reads were written by write_sdc and
+  # leave out the sign-off helpers that the project's own constraints
+  # source; the clock arrival measure is one of them.
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set early_gain {slow 21.0 fast 11.5}
+  set early_gates {}
+  set group_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [regexp -- $eco_port_early_gates [$inst getName]]} {
+      lappend early_gates $inst
+      foreach pin_name [port_trim_behind $inst] {
+        dict set group_pins $pin_name 1
+      }
+    }
+  }
+  set early_ports [dict create]
+  foreach cell [get_cells -of_objects [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    dict set early_ports [get_full_name $cell] 1
+  }
+  # {clock pins means limit moved}: each clock's registers, of which moved
+  # lie behind the group
+  set early_clocks {}
+  foreach clock [sta::all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    if {[dict size $clock_means] == 0} {
+      continue
+    }
+    # Registers clocked early on purpose (early_clock_registers) are
+    # measured apart, as sign-off's [[timing.offset]] entry measures them,
+    # and stand out of the mean and the port registers here.
+    set ports [dict create]
+    set moved 0
+    set counted 0
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      set pin_name [get_full_name $pin]
+      set apart 0
+      if {[info exists early_clock_registers]} {
+        foreach {pattern lead} $early_clock_registers {
+          if {[string match $pattern [get_full_name [$pin instance]]]} {
+            set apart 1
+          }
+        }
+      }
+      if {$apart} {
+        continue
+      }
+      incr counted
+      dict for {corner seconds} $corners {
+        if {![dict exists $sums $corner]} {
+          dict set sums $corner 0.0
+        }
+        dict set sums $corner [expr {[dict get $sums $corner] + $seconds}]
+      }
+      set in_group [dict exists $group_pins $pin_name]
+      incr moved $in_group
+      if {[dict exists $early_ports [get_full_name [$pin instance]]]} {
+        dict set ports $pin_name [list $in_group $corners]
+      }
+    }
+    set clock_means [dict map {corner sum} $sums {expr {$sum / $counted}}]
+    lappend early_clocks [list $name $ports $clock_means [expr {0.05 * [$clock period] * 1e12}] \
+      [expr {double($moved) / $counted}]]
+  }
+  set best_count 0
+  set best_share 1e30
+  for {set count 0} {$count <= $eco_skew_max_buffers} {incr count} {
+    set worst_share 0.0
+    set worst ""
+    foreach entry $early_clocks {
+      lassign $entry name ports clock_means limit share
+      dict for {pin_name value} $ports {
+        lassign $value in_group corners
+        dict for {corner seconds} $corners {
+          set shift [expr {$count * [dict get $early_gain $corner]}]
+          set mean [expr {[dict get $clock_means $corner] * 1e12 + $share * $shift}]
+          set dev [expr {$seconds * 1e12 + $in_group * $shift - $mean}]
+          if {abs($dev) / $limit > $worst_share} {
+            set worst_share [expr {abs($dev) / $limit}]
+            set worst [format "%s %.1f ps from the mean at %s" $pin_name $dev $corner]
+          }
+        }
+      }
+    }
+    puts [format "eco: %d early gates with %d buffers each: worst port register %s (%.0f%% of the bound)" \
+      [llength $early_gates] $count $worst [expr {100.0 * $worst_share}]]
+    if {$worst_share < $best_share - 0.01} {
+      set best_share $worst_share
+      set best_count $count
+    }
+  }
+  if {$best_count > 0} {
+    foreach inst $early_gates {
+      lappend early_plan [list [$inst getName] $best_count]
+    }
+  }
+  puts "eco: [llength $early_gates] clock gates of early port registers, [dict size $group_pins] registers behind them,\
+    $best_count buffers each"
 }
 
 # plans
@@ -763,6 +1035,13 @@ if {$hold_repair || [dict size $skew_need] > 0} {
   }
   puts "eco: [llength $skew_plan] clock pins get delay buffers, [dict size $scan_plan] scan inputs hold buffers"
 }
+foreach entry $early_plan {
+  set index [lsearch -exact -index 0 $skew_plan [lindex $entry 0]]
+  if {$index >= 0} {
+    set skew_plan [lreplace $skew_plan $index $index]
+  }
+  lappend skew_plan $entry
+}
 
 if {$hold_repair} {
   set misses {}
@@ -807,54 +1086,22 @@ if {[info exists scan_plan]} {
   }
 }
 
-if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0 || [llength $reroute_nets] > 0} {
-  global_route -start_incremental
-  set old_insts {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sized} {
-      lappend old_insts $inst
-    }
-  }
-  set index 0
-  set new_buffers $sized
-  foreach entry $hold_plan {
-    lassign $entry pin_name count
-    set pin [get_pins $pin_name]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lappend new_buffers {*}[buffer_pin $pin $inst $hold_buffer $count eco_hold index]
-  }
-  foreach entry $skew_plan {
-    lassign $entry name count
-    lappend new_buffers {*}[buffer_pin [get_pins $name/CLK] [$block findInst $name] $skew_buffer $count \
-      eco_skew index]
-  }
-  route_new_cells $old_insts $new_buffers reroute_nets
-  set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
-  set left [count_markers $marker_report]
-  puts "eco: [expr {[llength $new_buffers] - [llength $sized]}] hold and skew buffers, [llength $sized] sized cells,\
-    [llength $reroute_nets] nets routed again, $left router markers left"
-  if {$left > 0} {
-    puts "eco: WARNING $left router markers left, listed in $marker_report; sign-off's routing and DRC checks judge them"
-  }
-  set rerouted [file rootname $::env(OUTPUT_DB)]_rerouted.odb
-  write_db $rerouted
-  read_extracted $rerouted
-  report_worst "after hold and skew buffers"
-
-  # slew after the ECO route
-  # Nets routed again can come back longer: in run pass-slice-9 the scan
-  # enable nets left 13 clock gate enable pins at up to 353 ps against the
-  # 320 ps limit. The loads over the limit on each net get a buffer of
-  # their own at their centre, and the changed nets are routed again. The
-  # resizer's repair_design changed nothing on the extracted layout of run
-  # pass-slice-16, where 16 loads 40 um from their BUFx5 read 365 ps.
-  # A clock pin is held to its own limit, which sign-off checks at TT
-  # (60 ps). In run pass-slice-17 a free-row search register left on a tap
-  # of the register tree read 96.4 ps at SS and 81.9 ps at TT, the only pin
-  # over the limit, while the next eight read 80 to 90 ps at SS. A bound of
-  # 65 ps at SS put buffers on nine nets, most of them leaf nets (run
-  # pass-slice-18, stopped), so the slice's bound is 90 ps
-  # (eco_clock_pin_slew_ps).
+# slew after the ECO route
+# Nets routed again can come back longer: in run pass-slice-9 the scan
+# enable nets left 13 clock gate enable pins at up to 353 ps against the
+# 320 ps limit. The loads over the limit on each net get a buffer of
+# their own at their centre, and the changed nets are routed again. The
+# resizer's repair_design changed nothing on the extracted layout of run
+# pass-slice-16, where 16 loads 40 um from their BUFx5 read 365 ps.
+# A clock pin is held to its own limit, which sign-off checks at TT
+# (60 ps). In run pass-slice-17 a free-row search register left on a tap
+# of the register tree read 96.4 ps at SS and 81.9 ps at TT, the only pin
+# over the limit, while the next eight read 80 to 90 ps at SS. A bound of
+# 65 ps at SS put buffers on nine nets, most of them leaf nets (run
+# pass-slice-18, stopped), so the slice's bound is 90 ps
+# (eco_clock_pin_slew_ps).
+proc repair_slew {} {
+  global block dbu rerouted marker_report slew_buffer eco_slew_driver_sizing eco_clock_pin_slew_ps
   set slew_misses [sta::max_slew_violation_count]
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -976,7 +1223,55 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
     read_extracted $rerouted
     puts "eco: [sta::max_slew_violation_count] pins over their slew limit after the slew repair"
     report_worst "after slew repair"
+    return 1
   }
+  return 0
+}
+
+if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0 || [llength $reroute_nets] > 0
+    || [llength $signal_repeaters] > 0} {
+  global_route -start_incremental
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sized} {
+      lappend old_insts $inst
+    }
+  }
+  set index 0
+  set new_buffers $sized
+  set repeater_index 0
+  foreach entry $signal_repeaters {
+    lassign $entry pin_name far x y
+    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins [get_pins $far] -location [list $x $y] \
+      -buffer_name eco_repeater_$repeater_index -net_name eco_repeater_net_$repeater_index]
+    lappend new_buffers [sta::sta_to_db_inst $buffer]
+    incr repeater_index
+  }
+  foreach entry $hold_plan {
+    lassign $entry pin_name count
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend new_buffers {*}[buffer_pin $pin $inst $hold_buffer $count eco_hold index]
+  }
+  foreach entry $skew_plan {
+    lassign $entry name count
+    lappend new_buffers {*}[buffer_pin [get_pins $name/CLK] [$block findInst $name] $skew_buffer $count \
+      eco_skew index]
+  }
+  route_new_cells $old_insts $new_buffers reroute_nets
+  set marker_report [file rootname $::env(OUTPUT_DB)]_drc.rpt
+  set left [count_markers $marker_report]
+  puts "eco: [expr {[llength $new_buffers] - [llength $sized]}] hold and skew buffers, [llength $sized] sized cells,\
+    [llength $reroute_nets] nets routed again, $left router markers left"
+  if {$left > 0} {
+    puts "eco: WARNING $left router markers left, listed in $marker_report; sign-off's routing and DRC checks judge them"
+  }
+  set rerouted [file rootname $::env(OUTPUT_DB)]_rerouted.odb
+  write_db $rerouted
+  read_extracted $rerouted
+  report_worst "after hold and skew buffers"
+
+  repair_slew
 }
 
 # hold after the ECO route
@@ -986,13 +1281,13 @@ if {[llength $hold_plan] > 0 || [llength $skew_plan] > 0 || [llength $sized] > 0
 # up to 34.5 ps at SS. Where eco_route_hold_check is set, the rerouted
 # layout is timed again in each mode and corner, and every endpoint under
 # eco_route_hold_margin gets hold buffers in one more incremental route.
-proc hold_misses {db} {
+proc hold_misses {db {tag route_hold}} {
   global mode_sdc
   set spef [file rootname $::env(OUTPUT_DB)].spef
   set worst [dict create]
   dict for {mode sdc} $mode_sdc {
     foreach corner {slow typical fast} {
-      set plan_file [file rootname $::env(OUTPUT_DB)]_route_hold_${mode}_$corner.txt
+      set plan_file [file rootname $::env(OUTPUT_DB)]_${tag}_${mode}_$corner.txt
       exec env INPUT_DB=$db SPEF=$spef PLAN_MODE=$mode PLAN_CORNER=$corner \
         PLAN_OUT=$plan_file SKEW_CELLS= SKEW_OUT= \
         openroad -no_init -no_splash -exit flow/common/hold_plan.tcl >@ stdout 2>@ stderr
@@ -1002,10 +1297,14 @@ proc hold_misses {db} {
   return $worst
 }
 
-if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists rerouted]} {
+# One round: the rerouted layout is timed in each mode and corner, and each
+# endpoint under eco_route_hold_margin gets buffers named after prefix.
+# The number of endpoints that got buffers is returned.
+proc route_hold_round {tag prefix} {
+  global block rerouted eco_route_hold_margin hold_margin hold_buffer_fast_ps hold_buffer
   set route_hold_plan {}
   set route_misses 0
-  dict for {pin_name slack} [hold_misses $rerouted] {
+  dict for {pin_name slack} [hold_misses $rerouted $tag] {
     if {$slack >= $eco_route_hold_margin || [skipped_pin $pin_name]} {
       continue
     }
@@ -1021,7 +1320,7 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
       lappend route_hold_plan [list $pin_name $count]
     }
   }
-  puts "eco: $route_misses endpoints miss hold after the ECO route, [llength $route_hold_plan] get buffers"
+  puts "eco: $route_misses endpoints miss hold after the ECO route ($tag), [llength $route_hold_plan] get buffers"
   if {[llength $route_hold_plan] > 0} {
     global_route -start_incremental
     set old_insts {}
@@ -1036,7 +1335,7 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
       lassign $entry pin_name count
       set pin [get_pins $pin_name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      lappend route_buffers {*}[buffer_pin $pin $inst $hold_buffer $count eco_route_hold route_index]
+      lappend route_buffers {*}[buffer_pin $pin $inst $hold_buffer $count $prefix route_index]
     }
     set route_nets {}
     route_new_cells $old_insts $route_buffers route_nets
@@ -1045,12 +1344,28 @@ if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists 
       $left router markers left"
     write_db $rerouted
     read_extracted $rerouted
-    report_worst "after hold buffers on the rerouted layout"
+    report_worst "after hold buffers on the rerouted layout ($tag)"
+  }
+  return [llength $route_hold_plan]
+}
+
+if {[info exists eco_route_hold_check] && $eco_route_hold_check && [info exists rerouted]} {
+  route_hold_round route_hold eco_route_hold
+  # Where the level sets eco_final_slew_repair, the slew repair runs again
+  # on the layout that those buffers leave, and a last hold round follows
+  # where it changed any cell. In revision B's top of build rc3 two hold
+  # buffers of that round stood 110 and 130 um from their net's BUFx5 and
+  # read 392 and 387 ps of slew at SS against the 320 ps limit in sign-off.
+  if {[info exists eco_final_slew_repair] && $eco_final_slew_repair && [repair_slew]} {
+    route_hold_round final_hold eco_final_hold
   }
 }
 
 # Vt swaps after the ECO route
 improve_rounds swap_path "to SLVT"
+if {[info exists eco_swap_endpoints] && $eco_swap_endpoints} {
+  improve_endpoints swap_path "to SLVT"
+}
 report_worst "after swaps"
 report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
 
