@@ -316,6 +316,21 @@ register, as long as no port register then stands more than 42 ps before
 it. It writes the constraints with the reference registers chosen on the
 trimmed layout, and the ECO then runs once more on that layout with them.
 
+In revision B's top that second pass takes four more steps, which the
+other levels leave off. After the rounds on the worst path, each endpoint
+still under the setup margin takes its own worst path in turn (Vt swaps,
+then sizing). A net on a missing path whose wire takes more than 25 ps
+over more than 60 um gets a BUFx12f halfway, driving the loads beyond the
+half. The clock gates of the completion header pipeline, from its input
+register through its stages to the queue's entries, get the same number
+of delay buffers at their clock pins (up to two), the number that leaves
+the port registers nearest the mean register as sign-off measures it;
+paths inside the group keep their hold, and hold at the group's edge is
+left to the hold round after the route. The slew repair then runs again
+after that hold round, followed by one more hold round where it changed a
+cell. The group's later edge costs setup on paths that leave it for
+registers outside it, which the step does not yet count.
+
 At the top, each loaded slice output gets a buffer at its pin in the
 repair stage, so that the slice's timing model sees a short load. In the
 slice, a clock pin over its slew limit after the first global route sends

@@ -126,7 +126,85 @@ hold at FF (``skew u_cpl_path.u_queue.g_entry[3].u_data.u_gate.u_icg
 misses by 29.1 ps: 0 buffers (limited by hold fast)``). Revision B's mean
 register sees the edge at 693.4 ps at SS against 645.9 ps in revision A,
 so the clk_axi gate and the registers fed ahead of the mean stand further
-ahead of it. Its second ECO pass was still running when this record was written, and the top is not signed off.
+ahead of it.
+
+Revision B: the second pass and sign-off's reading of it
+--------------------------------------------------------
+
+The second pass (files of commit 671c550) ended at -24.7 ps of setup at SS
+in its own timing (196 hold and skew buffers, 108 after its route, 0 router
+markers), and its hand-off was built. Sign-off, run on that layout with
+``--only`` and without DRC (commit 8c8e16a's files), failed three checks::
+
+    FAIL  slack       setup/func/SS: -0.024709 ns (at least 0), u_slice0/lk_resp_status[1] to
+                      u_cpl_path.u_queue.g_entry[3].u_data.u_gate.u_icg/ENA;
+                      53 of 14959 endpoints miss, by 0.3951 ns in all
+    FAIL  clocks      port_skew/func/SS/clk: 0.05751 ns (at most 0.04715),
+                      u_cpl_path.u_queue.g_entry[3].u_data.q[94]$_SDFF_PN0_/CLK at 0.5933,
+                      mean 0.6509; 497 of 1648 port registers over
+    FAIL  electrical  slew/func/SS: 3 pins over; worst eco_route_hold_14623110/A 0.392 ns (at most 0.32)
+
+and passed placement, structure, frozen, parasitics, corners, grid, power,
+constrained, exceptions, sdc, macros and ir. Read from its databases:
+
+* The eight queue gates' enables come from slice 0's lookup status through
+  ``place10031`` (BUFx12f at x = 116.7 um) and a 132 um wire to a NAND2 at
+  x = 248.4 um: 74.9 ps of wire, 224.9 ps of slew at the NAND2's input.
+  Each gate sits about 180 ps ahead of its registers in the tree (at
+  454 ps at SS), and each gate alone has 19 to 28 ps of hold room at FF,
+  at its registers' inputs from the entry above and from the last
+  completion stage (``hold fast`` in the ECO's skew plan).
+* Hold into the queue's data inputs at FF comes from the queue itself (896
+  inputs, 10 to 50 ps) and from the last stage ``g_stage[5]`` (887 inputs,
+  mostly 50 to 80 ps), 37 from ``cpl_out_ready``: the pipeline's own
+  registers, which would keep that hold if their gates moved together.
+* The two slew misses are hold buffers of the last hold round at the far
+  end of a BUFx5's 130 um net; the slew repair ran before that round.
+* The ECO's Vt swap rounds stop at the first path that offers nothing
+  more, so endpoints behind the all-SLVT worst path kept R and L cells.
+
+Commit 52a00ba adds four steps for revision B's second pass
+(flow/mazama_pxt/eco_pass_settings.tcl): swaps over every missing
+endpoint, repeaters on long wires, the completion pipeline's 14 clock
+gates delayed as one group, and the slew repair after the last hold round.
+With the queue's eight gates alone the plan read the input register
+``u_cpl_path.u_input.q[111]`` at -49.8 ps from the mean (106% of the
+bound), since the group's shift moves the mean; the group was widened to
+the pipeline from its input register on, and the run started again.
+
+The pass again from the port clock stage's layout, at commit 52a00ba::
+
+    eco: to SLVT on 5 of 29 endpoints under the margin, 38 cells, setup -24.1 ps
+    eco: place10031/Y drives _62856_/B over 135.5 um in 74.9 ps of wire: repeater for 2 loads
+    eco: 8 repeaters on long signal wires
+    eco: 14 early gates with 0 buffers each: worst port register
+         u_cpl_path.u_queue.g_entry[3].u_data.q[94]$_SDFF_PN0_/CLK -56.5 ps from the mean at slow (120% of the bound)
+    eco: 14 early gates with 2 buffers each: worst port register
+         u_cpl_path.u_input.q[80]$_SDFF_PN0_/CLK 41.3 ps from the mean at slow (88% of the bound)
+    eco: 207 hold and skew buffers, 0 sized cells, 7218 nets routed again, 0 router markers left
+    after hold and skew buffers
+      slow   setup    -40.9 ps
+    eco: 236 hold buffers after the ECO route, 4979 nets routed again, 0 router markers left
+      slow   setup    -25.2 ps
+    after slew repair
+      slow   setup    -31.9 ps
+
+One restart came from a pin without an access point
+(``u_cpl_path.u_queue.g_entry[6].u_data.q[30]``/D). Timed on the layout
+after the first route, the queue's gate enables met; the worst paths now
+run from the moved stage registers into the retire unit, whose registers
+did not move::
+
+    u_retire.rt_credit[0]/D       -40.87  (from u_cpl_path.g_stage[5].u_stage.q[77],
+                                            clock 709.6 ps, capture 643.6 ps at SS)
+    u_retire.held[2]/D            -23.30
+    u_retire.rt_credit[3]/D       -21.04
+    u_retire.error_tag_value[7]/D -15.62
+
+The group step counts the port registers and the hold inside the group,
+not the setup of paths that leave it; that is the next thing to mend
+(the retire unit's gates in the group, or a count bounded by that setup).
+
 
 Not run or not met
 ------------------

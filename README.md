@@ -39,15 +39,18 @@ RTL before the mends.
 | revision A, slice | rc3-slice-a | SIGNOFF PASS with the release bars, 29 checks, +11.4 ps setup and +5.8 ps hold (rc2's figures) |
 | revision B, slice | rc3-slice-b | SIGNOFF PASS with the release bars, 30 checks, +5.4 ps and +1.2 ps (rc2's figures) |
 | revision A, top | rc3-top-a | SIGNOFF PASS with the release bars, 30 checks, setup +12.0 ps and hold +4.8 ps (runs/signoff_mazama_pxt_rc3.txt); own checks: flat timing, scan shift (19,519 flops), scan enable and IR (1.559% and 1.370%) pass, slices within 20.1 ps of their top partners; register skew 292.8 ps and strip utilization 36.2% stay pending |
-| revision B, top | rc3-top-b | first ECO -24.1 ps of setup at SS in its own timing (it had stopped on an overflow in its hold plan, mended in commit 671c550); port clock stage took 2 buffers out, then found a completion queue register 56.5 ps early at SS against 47.2 ps, which its trim cannot mend; the second ECO pass was still running when this was written; not signed off |
+| revision B, top | rc3-top-b | not signed off. After the second ECO pass sign-off (without DRC) read setup -24.7 ps at SS on 53 endpoints (the completion queue's gate enables), port skew 57.5 ps at a completion queue register against 47.2 ps (497 port registers over), and two slew misses; the pass again with four new steps for revision B (commit 52a00ba) met the queue's enables and moved the completion pipeline's 14 clock gates by two buffers, but its later edge left paths into the retire unit short (-40.9 ps after the route, -31.9 ps after the slew repair in the ECO's own timing; runs/top_eco_rc3.rst) |
 
 The slices' sign-off ran at commit 8f6abd7 and the tops' layouts from the
 files of commit fc7dcf9 through their first ECO; the tops' port clock stage
 and second ECO pass (new after the first ECO, runs/top_eco_rc3.rst) ran
-from the files of commit 671c550, and rc3-top-a's sign-off at commit
+from the files of commit 671c550, revision B's second pass again from those
+of commit 52a00ba, and rc3-top-a's sign-off at commit
 671c550 (figures in runs/signoff.csv recorded by a run with --record --only at the same commit). runs/runs.csv, runs/rtl_mends_rc3.rst and
 runs/top_eco_rc3.rst hold the details. The picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a
-(made by flow/common/layout_image.py).
+(made by flow/common/layout_image.py). The mends go into new layout runs
+of every level (build rc3), not into an ECO or metal change of release
+1.0's layouts, so no such script or patch stands in the tree.
 
 ## Release 1.0
 
@@ -211,14 +214,17 @@ Open (signoff/pending and below):
 - revision B's top of the mended RTL is not signed off (below); until it
   is, the signed-off revision B layouts are release 1.0's, which carry the
   three faults
-- revision B's top in rc3 (rc3-top-b) is not signed off: after its first
-  ECO it misses setup at SS by 24.1 ps in the ECO's own timing, mostly on
-  the completion queue's gate enables, whose clock pins hold at FF leaves
-  no room to delay, and a completion queue register stands 56.5 ps ahead
-  of the mean register at SS, against sign-off's 47.2 ps; its mean
-  register sees the edge at 693.4 ps against 645.9 ps in revision A's top
+- revision B's top in rc3 (rc3-top-b) is not signed off. Its second ECO
+  pass delays the completion pipeline's 14 clock gates by two buffers as
+  one group (commit 52a00ba), which mends the queue's gate enables and,
+  in the ECO's model, the port skew (worst 88% of the bound), but the
+  group's later edge leaves the paths from its stage registers into the
+  retire unit short (u_retire.rt_credit[0] -40.9 ps at SS after the
+  route); the group step does not count the setup of paths that leave the
+  group. Revision B's floorplan comparison, own checks and hand-off views
+  of rc3 wait for that top
 - CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean
-  checkout of commit 50c23e9 passed in 2,137 s
+  checkout of commit 8c8e16a passed in 1,846 s
 - the own flat timing check fails on revision B's top (rc2-top-b): setup
   at SS -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and
   the completion queue's entries 6 and 4, where sign-off, timing the
