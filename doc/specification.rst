@@ -326,10 +326,13 @@ register through its stages to the queue's entries, get the same number
 of delay buffers at their clock pins (up to two), the number that leaves
 the port registers nearest the mean register as sign-off measures it;
 paths inside the group keep their hold, and hold at the group's edge is
-left to the hold round after the route. The slew repair then runs again
-after that hold round, followed by one more hold round where it changed a
-cell. The group's later edge costs setup on paths that leave it for
-registers outside it, which the step does not yet count.
+left to the hold round after the route. The group is chosen before the
+useful skew step, and a register or gate outside the group that a path
+from the group reaches with less than the setup margin plus the group's
+shift (21 ps a buffer at SS) enters that step with the shift taken off the
+path's slack, so that its clock pin is delayed where its hold and its own
+outgoing paths leave room. The slew repair then runs again after the hold
+round, followed by one more hold round where it changed a cell.
 
 At the top, each loaded slice output gets a buffer at its pin in the
 repair stage, so that the slice's timing model sees a short load. In the

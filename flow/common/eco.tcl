@@ -715,94 +715,6 @@ if {$swapped > 0 || [llength $sized] > 0} {
   write_db $plan_db
 }
 
-# useful skew
-# An endpoint that still misses setup at the slow corner after the swaps,
-# at a register or clock gate whose own hold and whose outgoing paths have
-# room, gets its clock pin delayed by buffers beside it (in pass-slice-12
-# the lookup result registers saw the edge 36 ps before the mean register
-# after routing, and their launching select register 29 ps after it). A
-# BUFx2 in front of one clock pin adds 21 ps at SS and 11.5 ps at FF where
-# the leaf's edge is sharp, but about 20 ps at FF at the end of a slow leaf
-# net (66 ps of slew), and a first trial that counted 14 ps left a scan
-# input 10.2 ps short of hold. The plan counts 20 ps of gain and 30, 24 and
-# 22 ps of cost at SS, TT and FF. A clock gate's room includes every
-# register behind it.
-set skew_buffer BUFx2_ASAP7_75t_R
-set skew_gain_ps 20.0
-set skew_cost_ps {slow 30.0 typical 24.0 fast 22.0}
-set eco_port_window_ps 40.0
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "eco: no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {[$path arrival] * 1e12}]
-}
-if {![info exists eco_skew_max_buffers]} {
-  set eco_skew_max_buffers 0
-}
-set skew_need [dict create]
-set skew_file ""
-if {$eco_skew_max_buffers > 0} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  foreach miss $misses {
-    lassign $miss pin_name slack
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set need [expr {$setup_margin - $slack}]
-    set name [$inst getName]
-    if {![dict exists $skew_need $name] || $need > [dict get $skew_need $name]} {
-      dict set skew_need $name $need
-    }
-  }
-  # Registers on port paths must stay within the sign-off window of the
-  # mean register at every corner (5% of the period, 47.2 ps). In a trial
-  # without this bound a lookup result register ended 95 ps after the mean.
-  set register_sum 0.0
-  set register_count 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-      set register_sum [expr {$register_sum + [clock_arrival [get_pins [$inst getName]/CLK]]}]
-      incr register_count
-    }
-  }
-  set register_mean [expr {$register_sum / $register_count}]
-  set port_cells [dict create]
-  foreach cell [get_cells -of_objects [concat \
-      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-      [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
-    dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
-  }
-  set skew_port_room [dict create]
-  dict for {name need} $skew_need {
-    set room 1e30
-    foreach inst [clocked_cells [$block findInst $name]] {
-      if {[dict exists $port_cells [$inst getName]]} {
-        set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
-        set room [expr {min($room, $register_mean + $eco_port_window_ps - $arrival)}]
-      }
-    }
-    dict set skew_port_room $name $room
-  }
-  puts [format "eco: mean register at %.1f ps at SS, %d cells on port paths" $register_mean [dict size $port_cells]]
-
-  set skew_file [file rootname $::env(OUTPUT_DB)]_skew_cells.txt
-  set file [open $skew_file w]
-  puts $file [join [dict keys $skew_need] "\n"]
-  close $file
-  puts "eco: [dict size $skew_need] registers and clock gates miss setup after the swaps"
-}
-
 # early port registers behind clock gates
 # Where the level sets eco_port_early_gates (a pattern of clock gate
 # names), the gates that match move together: each gets the same number of
@@ -812,14 +724,12 @@ if {$eco_skew_max_buffers > 0} {
 # and with the mean moved by the group's share. Registers of the group that
 # feed each other keep their hold, since launch and capture move alike;
 # hold from outside the group and at the scan inputs is timed again by the
-# hold rounds after the ECO route. In revision B's top of build rc3 the
-# completion queue's eight entries (1,024 registers behind eight gates,
-# fed mostly by their neighbours) saw the edge up to 57.5 ps before the
-# mean at SS after the second pass, against sign-off's bound of 47.2 ps
-# (497 port registers over), and their gates' enables missed setup by up
-# to 24.7 ps; each gate alone had 19 to 28 ps of hold room at FF, at the
-# inputs from the entry above.
+# hold rounds after the ECO route. Paths that leave the group launch later
+# by the group's shift at SS (early_shift_ps); the useful skew step below
+# counts that shift at their endpoints. The group is chosen before that
+# step for this reason.
 set early_plan {}
+set early_shift_ps 0.0
 if {[info exists eco_port_early_gates]} {
   # The constraints that a second pass reads were written by write_sdc and
   # leave out the sign-off helpers that the project's own constraints
@@ -830,6 +740,7 @@ if {[info exists eco_port_early_gates]} {
   set early_gain {slow 21.0 fast 11.5}
   set early_gates {}
   set group_pins [dict create]
+  set group_clock_pins {}
   foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]] && [regexp -- $eco_port_early_gates [$inst getName]]} {
       lappend early_gates $inst
@@ -884,6 +795,9 @@ if {[info exists eco_port_early_gates]} {
       }
       set in_group [dict exists $group_pins $pin_name]
       incr moved $in_group
+      if {$in_group} {
+        lappend group_clock_pins $pin
+      }
       if {[dict exists $early_ports [get_full_name [$pin instance]]]} {
         dict set ports $pin_name [list $in_group $corners]
       }
@@ -923,9 +837,124 @@ if {[info exists eco_port_early_gates]} {
     foreach inst $early_gates {
       lappend early_plan [list [$inst getName] $best_count]
     }
+    set early_shift_ps [expr {$best_count * [dict get $early_gain slow]}]
   }
   puts "eco: [llength $early_gates] clock gates of early port registers, [dict size $group_pins] registers behind them,\
     $best_count buffers each"
+}
+
+# useful skew
+# An endpoint that still misses setup at the slow corner after the swaps,
+# at a register or clock gate whose own hold and whose outgoing paths have
+# room, gets its clock pin delayed by buffers beside it (in pass-slice-12
+# the lookup result registers saw the edge 36 ps before the mean register
+# after routing, and their launching select register 29 ps after it). A
+# BUFx2 in front of one clock pin adds 21 ps at SS and 11.5 ps at FF where
+# the leaf's edge is sharp, but about 20 ps at FF at the end of a slow leaf
+# net (66 ps of slew), and a first trial that counted 14 ps left a scan
+# input 10.2 ps short of hold. The plan counts 20 ps of gain and 30, 24 and
+# 22 ps of cost at SS, TT and FF. A clock gate's room includes every
+# register behind it.
+set skew_buffer BUFx2_ASAP7_75t_R
+set skew_gain_ps 20.0
+set skew_cost_ps {slow 30.0 typical 24.0 fast 22.0}
+set eco_port_window_ps 40.0
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+if {![info exists eco_skew_max_buffers]} {
+  set eco_skew_max_buffers 0
+}
+set skew_need [dict create]
+set skew_file ""
+if {$eco_skew_max_buffers > 0} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  # An endpoint outside the early group that a path from the group's
+  # registers reaches with less than the margin plus the group's shift is
+  # counted with the shift taken off that path's slack. Endpoints of the
+  # group itself (its registers and its gates' enables) move with it.
+  if {$early_shift_ps > 0.0} {
+    set inside [dict create]
+    foreach pin_name [dict keys $group_pins] {
+      dict set inside [file dirname $pin_name] 1
+    }
+    foreach inst $early_gates {
+      dict set inside [string map {\\ {}} [$inst getName]] 1
+    }
+    set leaving 0
+    foreach path [find_timing_paths -from $group_clock_pins -path_delay max -corner slow \
+        -slack_max [expr {$setup_margin + $early_shift_ps}] -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set pin_name [get_full_name $endpoint]
+      if {[dict exists $inside [file dirname $pin_name]]} {
+        continue
+      }
+      lappend misses [list $pin_name [expr {[get_property $path slack] - $early_shift_ps}]]
+      incr leaving
+    }
+    puts [format "eco: %d endpoints outside the early group within %.1f ps of the margin on paths from it" \
+      $leaving $early_shift_ps]
+  }
+  foreach miss $misses {
+    lassign $miss pin_name slack
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set need [expr {$setup_margin - $slack}]
+    set name [$inst getName]
+    if {![dict exists $skew_need $name] || $need > [dict get $skew_need $name]} {
+      dict set skew_need $name $need
+    }
+  }
+  # Registers on port paths must stay within the sign-off window of the
+  # mean register at every corner (5% of the period, 47.2 ps). In a trial
+  # without this bound a lookup result register ended 95 ps after the mean.
+  set register_sum 0.0
+  set register_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      set register_sum [expr {$register_sum + [clock_arrival [get_pins [$inst getName]/CLK]]}]
+      incr register_count
+    }
+  }
+  set register_mean [expr {$register_sum / $register_count}]
+  set port_cells [dict create]
+  foreach cell [get_cells -of_objects [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]]] {
+    dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set skew_port_room [dict create]
+  dict for {name need} $skew_need {
+    set room 1e30
+    foreach inst [clocked_cells [$block findInst $name]] {
+      if {[dict exists $port_cells [$inst getName]]} {
+        set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
+        set room [expr {min($room, $register_mean + $eco_port_window_ps - $arrival)}]
+      }
+    }
+    dict set skew_port_room $name $room
+  }
+  puts [format "eco: mean register at %.1f ps at SS, %d cells on port paths" $register_mean [dict size $port_cells]]
+
+  set skew_file [file rootname $::env(OUTPUT_DB)]_skew_cells.txt
+  set file [open $skew_file w]
+  puts $file [join [dict keys $skew_need] "\n"]
+  close $file
+  puts "eco: [dict size $skew_need] registers and clock gates miss setup after the swaps"
 }
 
 # plans
