@@ -122,8 +122,8 @@ Faults found after release 1.0
 
 Three faults at the header ports were found in release 1.0's RTL and are
 mended on the main branch after it, with a bench run for each. The mended
-RTL has not been released, and its layouts (build rc3) are not yet signed
-off at every level (README):
+RTL has not been released, and revision B's top of it is not yet signed
+off (README):
 
 - A request and a completion that transfer in at the second edge after
   the first edge that samples ``rst_n`` low are lost, since both links

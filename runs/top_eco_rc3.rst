@@ -202,8 +202,23 @@ did not move::
     u_retire.error_tag_value[7]/D -15.62
 
 The group step counts the port registers and the hold inside the group,
-not the setup of paths that leave it; that is the next thing to mend
-(the retire unit's gates in the group, or a count bounded by that setup).
+not the setup of paths that leave it. The pass then ran to its end: a
+final hold round (122 endpoints under the margin after the slew repair)
+and the last Vt swaps left the ECO's own timing at -1.4 ps of setup at
+SS; its hold lines at -143 and -203 ps are the paths that sign-off leaves
+out, as in revision A's pass. The final database, GDS and a sign-off run
+with ``--only`` on it were started, and the machine that held build rc3
+was replaced before their results were read, so this pass has no
+sign-off reading.
+
+The retire unit's ``rt_credit`` and ``held`` registers are clocked from
+the tree without a gate, so they cannot join the group, and a count
+bounded by the setup of paths leaving the group would give back the port
+registers' lead (120% of the bound at no buffer). Commit fa676ca chooses
+the group first and lets the useful skew step count the group's shift on
+every path that leaves it, so that registers such as the retire unit's
+get their clock pins delayed where their hold and outgoing paths allow.
+That step has not yet run on a layout.
 
 
 Not run or not met

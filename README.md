@@ -20,37 +20,39 @@ runs/pxt_slice_b_routed.png and runs/mazama_pxt_b_routed.png revision B's
 ## After release 1.0
 
 The main branch carries three mends to release 1.0's RTL at the header
-ports (commit fc7dcf9, with a bench run for each in commit 0a9b815; the
-record is runs/rtl_mends_rc3.rst). The link flags (`req_in_ready`,
-`cpl_in_ready`, `req_out_valid`, `cpl_out_valid`) and `src_eligible` now
-pass through an AND gate with the synchronized core reset, so that no
-header is taken at the edge at which the core enters reset; DMWr (Types
-8'h5B and 8'h7B) is proxied like every other non-posted request; and
-revision B's completion ready rule counts an abort in its slot, so that the
-completion queue cannot overflow. The bench, coverage and mutants pass at
-both levels of both revisions on the mended RTL. **The mended RTL is not
-yet signed off at every level**: build rc3 (this machine, 8 threads a
-layout run, two side by side) stands as follows, and the tables below,
-Release 1.0 and Targets and results, give release 1.0's figures, from the
-RTL before the mends.
+ports (commit fc7dcf9, with a bench run for each in commit 0a9b815): the
+link flags (`req_in_ready`, `cpl_in_ready`, `req_out_valid`,
+`cpl_out_valid`) and `src_eligible` pass through an AND gate with the
+synchronized core reset, so that no header is taken at the edge at which
+the core enters reset; DMWr (Types 8'h5B and 8'h7B) is proxied like every
+other non-posted request; and revision B's completion ready rule counts an
+abort in its slot, so that the completion queue cannot overflow. The
+bench, coverage and mutants pass at both levels of both revisions on the
+mended RTL.
 
-| level | run | state |
-|---|---|---|
-| revision A, slice | rc3-slice-a | SIGNOFF PASS with the release bars, 29 checks, +11.4 ps setup and +5.8 ps hold (rc2's figures) |
-| revision B, slice | rc3-slice-b | SIGNOFF PASS with the release bars, 30 checks, +5.4 ps and +1.2 ps (rc2's figures) |
-| revision A, top | rc3-top-a | SIGNOFF PASS with the release bars, 30 checks, setup +12.0 ps and hold +4.8 ps (runs/signoff_mazama_pxt_rc3.txt); own checks: flat timing, scan shift (19,519 flops), scan enable and IR (1.559% and 1.370%) pass, slices within 20.1 ps of their top partners; register skew 292.8 ps and strip utilization 36.2% stay pending |
-| revision B, top | rc3-top-b | not signed off. After the second ECO pass sign-off (without DRC) read setup -24.7 ps at SS on 53 endpoints (the completion queue's gate enables), port skew 57.5 ps at a completion queue register against 47.2 ps (497 port registers over), and two slew misses; the pass again with four new steps for revision B (commit 52a00ba) met the queue's enables and moved the completion pipeline's 14 clock gates by two buffers, but its later edge left paths into the retire unit short (-40.9 ps after the route, -31.9 ps after the slew repair in the ECO's own timing; runs/top_eco_rc3.rst) |
+**The last signed-off revision B is release 1.0's, of commit ae259de,
+which carries all three faults.** Revision B's top of the mended RTL has
+no signed-off layout yet. The tables below, Release 1.0 and Targets and
+results, give release 1.0's figures, from the RTL before the mends.
 
-The slices' sign-off ran at commit 8f6abd7 and the tops' layouts from the
-files of commit fc7dcf9 through their first ECO; the tops' port clock stage
-and second ECO pass (new after the first ECO, runs/top_eco_rc3.rst) ran
-from the files of commit 671c550, revision B's second pass again from those
-of commit 52a00ba, and rc3-top-a's sign-off at commit
-671c550 (figures in runs/signoff.csv recorded by a run with --record --only at the same commit). runs/runs.csv, runs/rtl_mends_rc3.rst and
-runs/top_eco_rc3.rst hold the details. The picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a
-(made by flow/common/layout_image.py). The mends go into new layout runs
-of every level (build rc3), not into an ECO or metal change of release
-1.0's layouts, so no such script or patch stands in the tree.
+Layouts of the mended RTL (8 threads a layout run):
+
+| level | run | layout files of commit | state |
+|---|---|---|---|
+| revision A, slice | rc3-slice-a | fc7dcf9 | SIGNOFF PASS with the release bars (run at 8f6abd7), 29 checks, setup +11.4 ps, hold +5.8 ps |
+| revision B, slice | rc3-slice-b | fc7dcf9 | SIGNOFF PASS with the release bars (run at 8f6abd7), 30 checks, +5.4 ps and +1.2 ps |
+| revision A, top | rc3-top-a | fc7dcf9 through the first ECO, 671c550 from the port clock stage on | SIGNOFF PASS with the release bars (run at 671c550), 30 checks, setup +12.0 ps, hold +4.8 ps; own checks: flat timing, scan shift (19,519 flops), scan enable and IR (1.559% and 1.370%) pass and the slices stand within 20.1 ps of their top partners; register skew 292.8 ps and strip utilization 36.2% stay pending |
+| revision B, top | rc3-top-b | fc7dcf9 through the first ECO, 671c550 for the port clock stage, 52a00ba for the second ECO pass | not finished and not signed off: -1.4 ps of setup at SS in the ECO's own timing after its second pass |
+| all four | rc4 | fa676ca | being built (runs/build_rc4.rst) |
+
+Build rc3's databases are not on the machine that builds rc4, so rc4 lays
+out all four levels again from one commit; revision B's top in it takes
+the second pass's group step with the setup of paths that leave the group
+counted (doc/specification.rst, the ECO). runs/runs.csv,
+runs/rtl_mends_rc3.rst and runs/top_eco_rc3.rst hold rc3's runs; the
+picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a (made by
+flow/common/layout_image.py). The mends go into new layout runs of every
+level, not into an ECO or metal change of release 1.0's layouts.
 
 ## Release 1.0
 
@@ -158,7 +160,8 @@ Closed:
   level and revision (`make handoff`)
 - the three header port mends after release 1.0 in rtl/ and
   eco/rev_b.patch, each with a bench run that fails on the RTL before it;
-  both slices of build rc3 signed off with the release bars
+  both slices and revision A's top of build rc3 signed off with the release
+  bars
 - CI applies eco/rev_b.patch and runs revision B's bench, coverage and
   mutants at both levels beside revision A's
 - specification, interface and design review table (doc/), with revision
@@ -211,20 +214,12 @@ Closed:
   comparison
 
 Open (signoff/pending and below):
-- revision B's top of the mended RTL is not signed off (below); until it
-  is, the signed-off revision B layouts are release 1.0's, which carry the
-  three faults
-- revision B's top in rc3 (rc3-top-b) is not signed off. Its second ECO
-  pass delays the completion pipeline's 14 clock gates by two buffers as
-  one group (commit 52a00ba), which mends the queue's gate enables and,
-  in the ECO's model, the port skew (worst 88% of the bound), but the
-  group's later edge leaves the paths from its stage registers into the
-  retire unit short (u_retire.rt_credit[0] -40.9 ps at SS after the
-  route); the group step does not count the setup of paths that leave the
-  group. Revision B's floorplan comparison, own checks and hand-off views
-  of rc3 wait for that top
+- revision B's top of the mended RTL is not signed off, so the signed-off
+  revision B layouts are still release 1.0's, which carry the three
+  faults; revision B's own checks, floorplan comparison and hand-off views
+  of the mended RTL wait for that top (build rc4, above)
 - CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean
-  checkout of commit 8c8e16a passed in 1,846 s
+  checkout of commit a2144ca passed in 2,094 s
 - the own flat timing check fails on revision B's top (rc2-top-b): setup
   at SS -0.9 ps on two endpoints between slice 0's lk_resp_entry[23] and
   the completion queue's entries 6 and 4, where sign-off, timing the
@@ -305,8 +300,8 @@ which applies eco/rev_b.patch and runs the bench, coverage and mutants at
 both levels of both revisions under `signoff` (revision A on 8 threads and
 revision B with `-D rev=b` on 7, beside the layout steps), the slice flow
 through placement with the floorplan rules check, and the early constraint
-checks of both levels. On a clean checkout of commit 50c23e9 it passed
-in 2,137 s on this machine, over the 20 minutes aimed at. `make all` builds the slice through
+checks of both levels. On a clean checkout of commit a2144ca it passed
+in 2,094 s on this machine, over the 20 minutes aimed at. `make all` builds the slice through
 placement, `make slice-final-report slice-gds` to GDS, `make handoff` the
 views of both levels, `make signoff` everything with the sign-off command
 and the own checks, and `make model` checks the Murphi models (`make model
