@@ -15,7 +15,67 @@ ECOs ran an earlier one (runs/top_eco_rc3.rst), and revision B's second
 ECO pass chooses its early group before the useful skew step
 (doc/specification.rst, the ECO).
 
-Stage times
------------
+Slices
+------
+
+Both slices' ECO logs end at rc3's figures (revision A: setup +11.4 ps at
+SS, hold +5.8 ps; revision B: +5.4 ps and +1.2 ps), and sign-off with
+the release bars, run by ``make signoff-slice-run`` at commit ffa9123 (4
+threads each, side by side beside the tops' layouts), reads the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup at SS
+     - hold at FF
+     - record
+   * - rc4-slice-a
+     - SIGNOFF PASS, 29 checks
+     - +11.4 ps
+     - +5.8 ps
+     - runs/signoff_pxt_slice_rc4.txt
+   * - rc4-slice-b
+     - SIGNOFF PASS, 30 checks (frozen included)
+     - +5.4 ps
+     - +1.2 ps
+     - runs/signoff_pxt_slice_b_rc4.txt
+
+Stage times in seconds, the two slices side by side at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rc4-slice-a
+     - rc4-slice-b
+   * - synthesis
+     - 162
+     - 115
+   * - floorplan to scan swap
+     - 108
+     - 98
+   * - placement (global, stitch, repair, detail)
+     - 232
+     - 281
+   * - tree
+     - 118
+     - 138
+   * - global route
+     - 522
+     - 1,161
+   * - detailed route
+     - 1,156
+     - 1,070
+   * - ECO
+     - 1,864
+     - 1,367
+   * - fill and final
+     - 44
+     - 45
+
+Tops
+----
 
 Filled in as the stages finish.

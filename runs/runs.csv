@@ -66,3 +66,5 @@ rc3-slice-a,fc7dcf9,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO 
 rc3-slice-b,fc7dcf9,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,28467,55.5,"build rc3 in this checkout's build folder (8 threads), the slice again from synthesis after pxt_pkg gained the DMWr constants (commit fc7dcf9); sign-off with the release bars at commit 8f6abd7 (4 threads): SIGNOFF PASS, 30 checks, frozen among them, the figures of rc2-slice-b (setup +5.4 ps, hold +1.2 ps, 63.1 mW); own checks: scan shift 3388 flops and its faults fail, IR 0.337%/0.495%, scan enable 3596 pins, four-state pass and its fault fails; utilization 55.5% (pending), register skew 92.6 ps (pending)"
 rc3-top-a,671c550,mazama_pxt,GDS,12.0,0.0,4.8,0,0 router markers after each ECO route; sign-off routing and DRC as in its verdict,54105,36.2,"build rc3 in this checkout's build folder (8 threads): first ECO +5.1 ps in its own timing (6883 s), sign-off timing alone then -4.7 ps (cpl_in_valid into u_cpl_path.u_input.u_gate.u_icg/ENA) and port skew 78.6 ps on 21 port registers; port clock stage (commit dfc0c55) -2.5 ps before and -15.4 ps after taking 3 clock buffers out of region 1, worst port register 35.3 ps (1566 s); second ECO pass +6.0 ps, 94 hold and skew buffers and 8 after its route (5453 s); sign-off with the release bars at commit 671c550: SIGNOFF PASS, 30 checks, setup +12.0 ps and hold +4.8 ps; own checks: flat timing passes (func SS +17.0/+11.8/+12.0 ps inside slices/between/top, hold FF +7.6/+19.4/+5.1 ps), slices against top -9.2 to +20.1 ps (within 25), register skew 292.8 ps (pending), strip utilization 36.2% (pending); scan shift 8 chains 19519 flops PASS, scan enable 20531 pins PASS, own IR 1.559% VDD / 1.370% VSS"
 rc3-top-b,52a00ba,mazama_pxt (revision B),ECO,-1.4,,,0,0 router markers after each ECO route,,,"build rc3 (8 threads), on revision A's grid: tree 2111 s, global route -84.7 ps at SS on u_clkrst.u_axi_gate.u_icg/ENA (9352 s), detailed route no marker (2882 s); first ECO -24.1 ps at SS in its own timing after 697 hold endpoints and one restart (with commit 671c550); port clock stage took 2 buffers out of region 1, leaving u_cpl_path.u_queue.g_entry[3].u_data.q[94] 56.5 ps early (120% of the bound); second ECO pass (files of 671c550) -24.7 ps, and sign-off --only without DRC: slack FAIL (-24.7 ps, 53 endpoints, 395 ps in all, the completion queue's gate enables), clocks FAIL (port skew 57.5 ps against 47.2 ps, 497 port registers over), electrical FAIL (2 hold buffers at 392 and 387 ps of slew); second pass again at commit 52a00ba (endpoint swaps, 8 repeaters, the completion pipeline's 14 gates 2 buffers each, final slew repair): -40.9 ps after its route (u_retire.rt_credit[0] from the moved u_cpl_path.g_stage[5] registers), -25.2 ps after 236 route hold buffers, -31.9 ps after the slew repair, -1.4 ps after the final hold round (122 endpoints) and the last swaps, in the ECO's own timing; its final database and sign-off run were started and not read before the machine holding build rc3 was replaced; not signed off"
+rc4-slice-a,fa676ca,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc4 (8 threads, a new machine's build folder): stage times in runs/build_rc4.rst; the ECO's log ends at setup +11.4 ps and hold +5.8 ps, rc3-slice-a's figures; sign-off with the release bars at commit ffa9123 (4 threads, 1139 s to its last check): SIGNOFF PASS, 29 checks (runs/signoff_pxt_slice_rc4.txt)"
+rc4-slice-b,fa676ca,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc4 (8 threads): the ECO's log ends at setup +5.4 ps and hold +1.2 ps, rc3-slice-b's figures; sign-off with the release bars at commit ffa9123 (4 threads, 1595 s to its last check): SIGNOFF PASS, 30 checks, frozen among them (runs/signoff_pxt_slice_b_rc4.txt)"
