@@ -75,7 +75,67 @@ Stage times in seconds, the two slices side by side at 8 threads:
      - 44
      - 45
 
+The slices' own checks, run by ``make -k`` at commit ffa9123, give rc3's
+results: scan shift through 3,224 and 3,388 flops with both fault runs
+failing, IR 0.448% / 0.411% and 0.337% / 0.495%, scan enable 3,415 and
+3,596 pins in both modes with the fault run failing, the floorplan fault
+runs failing on their item; targets pass on revision A and fail on
+revision B's utilization (55.5%, pending); the clock report fails the
+own register skew target on both (119.4 and 92.6 ps at SS in func mode,
+pending). Revision B's slice against revision A's, final database to
+final database: FLOORPLAN MATCH (runs/floorplan_compare_rev_b_slice_rc4.txt).
+
 Tops
 ----
 
-Filled in as the stages finish.
+Revision A's top reproduces rc3-top-a's figures at every stage read:
++4.5 ps of setup at SS after the second repair round at global route,
++5.1 ps after the first ECO, the port clock stage taking the same three
+buffers out of region 1 (worst port register then 35.3 ps, 75% of the
+bound), and +6.0 ps after the second ECO pass. Revision B's top
+reproduces rc3-top-b's up to its first ECO: -84.7 ps after the third
+repair round at global route, no detailed route marker, -24.1 ps after
+the first ECO.
+
+Stage times in seconds at 8 threads (revision A's run at nice 4, the
+slices' sign-off and own checks beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rc4-top-a
+     - rc4-top-b
+   * - slice views
+     - 374
+     - 421
+   * - synthesis
+     - 143
+     - 94
+   * - floorplan to scan swap
+     - 149
+     - 163
+   * - placement
+     - 477
+     - 617
+   * - tree
+     - 355
+     - 846
+   * - global route
+     - 2,071
+     - 4,083
+   * - detailed route
+     - 1,061
+     - 1,084
+   * - first ECO
+     - 3,025
+     - 3,739
+   * - port clock stage
+     - 705
+     -
+   * - second ECO pass
+     - 2,191
+     -
+   * - fill and final
+     - 56
+     -
