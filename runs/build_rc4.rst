@@ -132,10 +132,53 @@ slices' sign-off and own checks beside them):
      - 3,739
    * - port clock stage
      - 705
-     -
+     - 679
    * - second ECO pass
      - 2,191
      -
    * - fill and final
      - 56
      -
+
+Revision A's top, built to GDS and its hand-off views (``make REV=a
+handoff``), passes sign-off with the release bars, run at commit 0ab7700
+with 8 threads: ``SIGNOFF PASS mazama_pxt: 30 passed``, setup +12.0 ps at
+SS and hold +4.8 ps, rc3-top-a's figures (runs/signoff_mazama_pxt_rc4.txt).
+Its own checks were not run in rc4.
+
+Revision B's port clock stage took the same two buffers out of region 1
+as in rc3 and left the completion queue register
+``u_cpl_path.u_queue.g_entry[3].u_data.q[94]`` 56.5 ps before the mean
+(120% of the bound). Its second ECO pass, with the files of commit
+fa676ca, made the same swaps, the same 8 repeaters and the same group
+choice as rc3's last pass (14 gates, 2 buffers each, worst port register
+41.3 ps, 88% of the bound), and then, new in fa676ca::
+
+    eco: 9 endpoints outside the early group within 42.0 ps of the margin on paths from it
+    eco: 23 registers and clock gates miss setup after the swaps
+    eco: skew u_retire.rt_credit\[0\]$_SDFF_PN0_ misses by 35.6 ps: 2 buffers
+    eco: skew u_retire.held\[2\]$_SDFF_PN0_ misses by 20.2 ps: 1 buffers
+    eco: skew u_retire.rt_credit\[3\]$_SDFF_PN0_ misses by 20.0 ps: 2 buffers
+    eco: skew u_retire.held\[3\]$_SDFF_PN0_ misses by 17.1 ps: 1 buffers
+    eco: skew u_retire.error_tag_value\[7\]$_SDFFE_PN0P_ misses by 12.4 ps: 1 buffers
+    ...
+    eco: 11 clock pins get delay buffers, 6 scan inputs hold buffers
+    eco: 132 hold endpoints get buffers
+
+The retire unit's registers that the group's later launch leaves short
+now get their clock pins delayed (``held[2]`` takes one buffer for 20.2 ps,
+limited by its room). The pass was in its first incremental route when
+this record was written; its result, the final database, GDS, sign-off
+and own checks of revision B's top are not yet run, and nor is the
+floorplan comparison of the tops.
+
+Not run or not met
+------------------
+
+- rc4-top-b: the second ECO pass not finished; no sign-off, own checks,
+  hand-off views or floorplan comparison of the top.
+- rc4-top-a: own checks (flat timing, scan shift, scan enable, IR,
+  targets, clock reports) not run on rc4; its sign-off figures equal
+  rc3-top-a's, on which they were run.
+- The slices' register skew and revision B's slice utilization stay
+  pending, as in rc3.

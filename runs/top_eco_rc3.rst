@@ -218,7 +218,7 @@ registers' lead (120% of the bound at no buffer). Commit fa676ca chooses
 the group first and lets the useful skew step count the group's shift on
 every path that leaves it, so that registers such as the retire unit's
 get their clock pins delayed where their hold and outgoing paths allow.
-That step has not yet run on a layout.
+That step runs in build rc4 (runs/build_rc4.rst).
 
 
 Not run or not met

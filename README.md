@@ -43,12 +43,16 @@ Layouts of the mended RTL (8 threads a layout run):
 | revision B, slice | rc3-slice-b | fc7dcf9 | SIGNOFF PASS with the release bars (run at 8f6abd7), 30 checks, +5.4 ps and +1.2 ps |
 | revision A, top | rc3-top-a | fc7dcf9 through the first ECO, 671c550 from the port clock stage on | SIGNOFF PASS with the release bars (run at 671c550), 30 checks, setup +12.0 ps, hold +4.8 ps; own checks: flat timing, scan shift (19,519 flops), scan enable and IR (1.559% and 1.370%) pass and the slices stand within 20.1 ps of their top partners; register skew 292.8 ps and strip utilization 36.2% stay pending |
 | revision B, top | rc3-top-b | fc7dcf9 through the first ECO, 671c550 for the port clock stage, 52a00ba for the second ECO pass | not finished and not signed off: -1.4 ps of setup at SS in the ECO's own timing after its second pass |
-| all four | rc4 | fa676ca | being built (runs/build_rc4.rst) |
+| revision A, slice | rc4-slice-a | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 29 checks, +11.4 ps and +5.8 ps, rc3's figures |
+| revision B, slice | rc4-slice-b | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 30 checks, +5.4 ps and +1.2 ps; FLOORPLAN MATCH with rc4-slice-a (runs/floorplan_compare_rev_b_slice_rc4.txt) |
+| revision A, top | rc4-top-a | fa676ca | SIGNOFF PASS with the release bars (run at 0ab7700), 30 checks, setup +12.0 ps, hold +4.8 ps, rc3-top-a's figures; own checks not run in rc4 |
+| revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, was in its first route when this table was written |
 
 Build rc3's databases are not on the machine that builds rc4, so rc4 lays
-out all four levels again from one commit; revision B's top in it takes
-the second pass's group step with the setup of paths that leave the group
-counted (doc/specification.rst, the ECO). runs/runs.csv,
+out all four levels again from commit fa676ca, whose ECO counts, in
+revision B's second pass, the group shift on paths that leave the group
+(doc/specification.rst, the ECO); up to that pass every rc4 stage read
+gives rc3's figures (runs/build_rc4.rst). runs/runs.csv,
 runs/rtl_mends_rc3.rst and runs/top_eco_rc3.rst hold rc3's runs; the
 picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a (made by
 flow/common/layout_image.py). The mends go into new layout runs of every
@@ -216,8 +220,9 @@ Closed:
 Open (signoff/pending and below):
 - revision B's top of the mended RTL is not signed off, so the signed-off
   revision B layouts are still release 1.0's, which carry the three
-  faults; revision B's own checks, floorplan comparison and hand-off views
-  of the mended RTL wait for that top (build rc4, above)
+  faults; revision B's top's own checks, the floorplan comparison of the
+  tops and the top's hand-off views wait for that top (build rc4, above),
+  and rc4-top-a's own checks are not yet run
 - CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean
   checkout of commit a2144ca passed in 2,094 s
 - the own flat timing check fails on revision B's top (rc2-top-b): setup
