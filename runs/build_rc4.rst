@@ -167,8 +167,12 @@ choice as rc3's last pass (14 gates, 2 buffers each, worst port register
 
 The retire unit's registers that the group's later launch leaves short
 now get their clock pins delayed (``held[2]`` takes one buffer for 20.2 ps,
-limited by its room). The pass was in its first incremental route when
-this record was written; its result, the final database, GDS, sign-off
+limited by its room). After the pass's incremental route (229 hold and
+skew buffers, 7,638 nets routed again, no router marker) its own timing
+reads -1.4 ps of setup at SS, against -40.9 ps at the same point of rc3's
+last pass; its hold line (-140.9 ps) is the paths that sign-off leaves
+out. The pass was in its hold round after the route when this record was
+written; its result, the final database, GDS, sign-off
 and own checks of revision B's top are not yet run, and nor is the
 floorplan comparison of the tops.
 

@@ -46,7 +46,7 @@ Layouts of the mended RTL (8 threads a layout run):
 | revision A, slice | rc4-slice-a | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 29 checks, +11.4 ps and +5.8 ps, rc3's figures |
 | revision B, slice | rc4-slice-b | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 30 checks, +5.4 ps and +1.2 ps; FLOORPLAN MATCH with rc4-slice-a (runs/floorplan_compare_rev_b_slice_rc4.txt) |
 | revision A, top | rc4-top-a | fa676ca | SIGNOFF PASS with the release bars (run at 0ab7700), 30 checks, setup +12.0 ps, hold +4.8 ps, rc3-top-a's figures; own checks not run in rc4 |
-| revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, was in its first route when this table was written |
+| revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, read -1.4 ps of setup at SS in its own timing after its route (rc3: -40.9 ps there) and was in its hold rounds when this table was written |
 
 Build rc3's databases are not on the machine that builds rc4, so rc4 lays
 out all four levels again from commit fa676ca, whose ECO counts, in
