@@ -70,3 +70,7 @@ rc4-slice-a,fa676ca,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO 
 rc4-slice-b,fa676ca,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc4 (8 threads): the ECO's log ends at setup +5.4 ps and hold +1.2 ps, rc3-slice-b's figures; sign-off with the release bars at commit ffa9123 (4 threads, 1595 s to its last check): SIGNOFF PASS, 30 checks, frozen among them (runs/signoff_pxt_slice_b_rc4.txt)"
 rc4-top-a,fa676ca,mazama_pxt,GDS,12.0,0.0,4.8,0,0 router markers after each ECO route; sign-off routing and DRC as in its verdict,,,"build rc4 (8 threads, nice 4): global route +4.5 ps after its second round (2071 s), first ECO +5.1 ps (3025 s), port clock stage the same three buffers as rc3 (705 s), second ECO pass +6.0 ps (2191 s), rc3-top-a's figures throughout; sign-off with the release bars at commit 0ab7700 (8 threads): SIGNOFF PASS, 30 checks, setup +12.0 ps, hold +4.8 ps (runs/signoff_mazama_pxt_rc4.txt); own checks not run in rc4"
 rc4-top-b,fa676ca,mazama_pxt (revision B),ECO (running),-1.4,,,0,,,,"build rc4 (8 threads): global route -84.7 ps after its third round (4083 s), detailed route no marker (1084 s), first ECO -24.1 ps (3739 s), port clock stage as rc3 (679 s); second ECO pass with commit fa676ca's step: group of 14 gates at 2 buffers (88% of the port bound), 9 endpoints outside the group counted with the 42 ps shift, 11 clock pins delayed (u_retire.rt_credit[0] 2 buffers for 35.6 ps), 132 hold endpoints; -1.4 ps at SS after its route (229 hold and skew buffers, 0 markers; rc3's last pass -40.9 ps there), in its hold round after the route when recorded; not signed off"
+rc5-slice-a,fa676ca,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc5 (8 threads, a 2.0 GHz machine without rc4's databases): stage times 1.5 to 2.5 times rc4's (runs/build_rc5.rst); the ECO's log ends at rc4's +11.4 ps and +5.8 ps; sign-off with the release bars at commit a18573f (4 threads, nice 10): SIGNOFF PASS, 29 checks (runs/signoff_pxt_slice_rc5.txt); own checks as rc4: scan shift 3224 flops, scan enable 3415 pins, IR 0.448% / 0.411%, register skew 119.4 ps (pending)"
+rc5-slice-b,fa676ca,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc5 (8 threads): the ECO's log ends at rc4's +5.4 ps and +1.2 ps; sign-off with the release bars at commit a18573f (4 threads, nice 10): SIGNOFF PASS, 30 checks, frozen among them (runs/signoff_pxt_slice_b_rc5.txt); own checks as rc4: scan shift 3388 flops, scan enable 3596 pins, register skew 92.6 ps and utilization 55.5% (pending)"
+rc5-top-a,fa676ca,mazama_pxt,detailed route (stopped),4.5,,9.6,,,,,"build rc5 (8 threads, nice 4): global route +4.5 ps at SS and hold +9.6 ps at FF after its second round (4844 s), rc4's setup figure; stopped in its detailed route"
+rc5-top-b,fa676ca,mazama_pxt (revision B),global route (stopped),,,,,,,,"build rc5 (8 threads), on rc5-top-a's grid: tree 2119 s; stopped in its global route"

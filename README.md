@@ -46,13 +46,20 @@ Layouts of the mended RTL (8 threads a layout run):
 | revision A, slice | rc4-slice-a | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 29 checks, +11.4 ps and +5.8 ps, rc3's figures |
 | revision B, slice | rc4-slice-b | fa676ca | SIGNOFF PASS with the release bars (run at ffa9123), 30 checks, +5.4 ps and +1.2 ps; FLOORPLAN MATCH with rc4-slice-a (runs/floorplan_compare_rev_b_slice_rc4.txt) |
 | revision A, top | rc4-top-a | fa676ca | SIGNOFF PASS with the release bars (run at 0ab7700), 30 checks, setup +12.0 ps, hold +4.8 ps, rc3-top-a's figures; own checks not run in rc4 |
-| revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, read -1.4 ps of setup at SS in its own timing after its route (rc3: -40.9 ps there) and was in its hold rounds when this table was written |
+| revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, read -1.4 ps of setup at SS in its own timing after its route (rc3: -40.9 ps there) and was stopped in its hold rounds |
+| revision A, slice | rc5-slice-a | fa676ca | SIGNOFF PASS with the release bars (run at a18573f), 29 checks, +11.4 ps and +5.8 ps, rc4's figures |
+| revision B, slice | rc5-slice-b | fa676ca | SIGNOFF PASS with the release bars (run at a18573f), 30 checks, +5.4 ps and +1.2 ps, rc4's figures |
+| revision A, top | rc5-top-a | fa676ca | stopped in its detailed route; +4.5 ps of setup at SS after global route, rc4's figure |
+| revision B, top | rc5-top-b | fa676ca | stopped in its global route |
 
 Build rc3's databases are not on the machine that builds rc4, so rc4 lays
 out all four levels again from commit fa676ca, whose ECO counts, in
 revision B's second pass, the group shift on paths that leave the group
 (doc/specification.rst, the ECO); up to that pass every rc4 stage read
-gives rc3's figures (runs/build_rc4.rst). runs/runs.csv,
+gives rc3's figures (runs/build_rc4.rst). Build rc5 lays them out once
+more from the same files on a machine without rc4's databases, whose
+stages take 1.5 to 2.5 times as long; every figure read equals rc4's
+(runs/build_rc5.rst). runs/runs.csv,
 runs/rtl_mends_rc3.rst and runs/top_eco_rc3.rst hold rc3's runs; the
 picture runs/mazama_pxt_rc3_routed.png shows rc3-top-a (made by
 flow/common/layout_image.py). The mends go into new layout runs of every
@@ -221,8 +228,10 @@ Open (signoff/pending and below):
 - revision B's top of the mended RTL is not signed off, so the signed-off
   revision B layouts are still release 1.0's, which carry the three
   faults; revision B's top's own checks, the floorplan comparison of the
-  tops and the top's hand-off views wait for that top (build rc4, above),
-  and rc4-top-a's own checks are not yet run
+  tops and the top's hand-off views wait for that top (builds rc4 and
+  rc5, above), and revision A's top's own checks are not yet run on rc4
+  or rc5; on the machine that builds rc5, revision B's top takes about
+  eight hours from its grid to its final database
 - CI takes longer than the 20 minutes aimed at: `.ci/run` on a clean
   checkout of commit a2144ca passed in 2,094 s
 - the own flat timing check fails on revision B's top (rc2-top-b): setup
