@@ -97,7 +97,8 @@ Tops
 ----
 
 Revision A's top reads rc4's +4.5 ps of setup at SS after the second
-repair round at global route. Stage times in seconds:
+repair round at global route, and its detailed route ends with no
+marker. Stage times in seconds:
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,11 @@ repair round at global route. Stage times in seconds:
      - 2,071
      - running
      - 4,083
+   * - detailed route
+     - 2,819
+     - 1,061
+     -
+     - 1,084
 
 At these rates revision B's top needs about seven hours from the start of
 its global route to its final database (rc4: 3.3 hours) and its sign-off
@@ -138,6 +144,6 @@ Not run or not met
 
 - rc5-top-b: stopped in its global route; no later stage, sign-off, own
   checks, hand-off views or floorplan comparison of the tops.
-- rc5-top-a: stopped in its detailed route; no sign-off or own checks.
+- rc5-top-a: routed, stopped in its first ECO; no sign-off or own checks.
 - The slices' register skew and revision B's slice utilization stay
   pending, as in rc4.

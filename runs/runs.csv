@@ -72,5 +72,5 @@ rc4-top-a,fa676ca,mazama_pxt,GDS,12.0,0.0,4.8,0,0 router markers after each ECO 
 rc4-top-b,fa676ca,mazama_pxt (revision B),ECO (running),-1.4,,,0,,,,"build rc4 (8 threads): global route -84.7 ps after its third round (4083 s), detailed route no marker (1084 s), first ECO -24.1 ps (3739 s), port clock stage as rc3 (679 s); second ECO pass with commit fa676ca's step: group of 14 gates at 2 buffers (88% of the port bound), 9 endpoints outside the group counted with the 42 ps shift, 11 clock pins delayed (u_retire.rt_credit[0] 2 buffers for 35.6 ps), 132 hold endpoints; -1.4 ps at SS after its route (229 hold and skew buffers, 0 markers; rc3's last pass -40.9 ps there), in its hold round after the route when recorded; not signed off"
 rc5-slice-a,fa676ca,pxt_slice,GDS,11.4,0.0,5.8,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc5 (8 threads, a 2.0 GHz machine without rc4's databases): stage times 1.5 to 2.5 times rc4's (runs/build_rc5.rst); the ECO's log ends at rc4's +11.4 ps and +5.8 ps; sign-off with the release bars at commit a18573f (4 threads, nice 10): SIGNOFF PASS, 29 checks (runs/signoff_pxt_slice_rc5.txt); own checks as rc4: scan shift 3224 flops, scan enable 3415 pins, IR 0.448% / 0.411%, register skew 119.4 ps (pending)"
 rc5-slice-b,fa676ca,pxt_slice (revision B),GDS,5.4,0.0,1.2,0,0 router markers after the ECO route; sign-off routing and DRC clean,,,"build rc5 (8 threads): the ECO's log ends at rc4's +5.4 ps and +1.2 ps; sign-off with the release bars at commit a18573f (4 threads, nice 10): SIGNOFF PASS, 30 checks, frozen among them (runs/signoff_pxt_slice_b_rc5.txt); own checks as rc4: scan shift 3388 flops, scan enable 3596 pins, register skew 92.6 ps and utilization 55.5% (pending)"
-rc5-top-a,fa676ca,mazama_pxt,detailed route (stopped),4.5,,9.6,,,,,"build rc5 (8 threads, nice 4): global route +4.5 ps at SS and hold +9.6 ps at FF after its second round (4844 s), rc4's setup figure; stopped in its detailed route"
+rc5-top-a,fa676ca,mazama_pxt,first ECO (stopped),4.5,,9.6,,0 router markers after detailed route,,,"build rc5 (8 threads, nice 4): global route +4.5 ps at SS and hold +9.6 ps at FF after its second round (4844 s), rc4's setup figure; detailed route no marker (2819 s); stopped in its first ECO"
 rc5-top-b,fa676ca,mazama_pxt (revision B),global route (stopped),,,,,,,,"build rc5 (8 threads), on rc5-top-a's grid: tree 2119 s; stopped in its global route"

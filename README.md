@@ -49,7 +49,7 @@ Layouts of the mended RTL (8 threads a layout run):
 | revision B, top | rc4-top-b | fa676ca | not finished and not signed off: the second ECO pass, which now delays the retire unit's registers behind the completion pipeline's later group, read -1.4 ps of setup at SS in its own timing after its route (rc3: -40.9 ps there) and was stopped in its hold rounds |
 | revision A, slice | rc5-slice-a | fa676ca | SIGNOFF PASS with the release bars (run at a18573f), 29 checks, +11.4 ps and +5.8 ps, rc4's figures |
 | revision B, slice | rc5-slice-b | fa676ca | SIGNOFF PASS with the release bars (run at a18573f), 30 checks, +5.4 ps and +1.2 ps, rc4's figures |
-| revision A, top | rc5-top-a | fa676ca | stopped in its detailed route; +4.5 ps of setup at SS after global route, rc4's figure |
+| revision A, top | rc5-top-a | fa676ca | routed, stopped in its first ECO; +4.5 ps of setup at SS after global route, rc4's figure, and no router marker after detailed route |
 | revision B, top | rc5-top-b | fa676ca | stopped in its global route |
 
 Build rc3's databases are not on the machine that builds rc4, so rc4 lays
